@@ -1,0 +1,538 @@
+Whistler-PUCCH interface
+========================
+
+Whistler-PUCCH receives frequency-domain PUCCH format 1 resource elements from four radio heads, searches every resource block for all cyclic shifts, orthogonal covers and frequency-offset hypotheses, adds the four heads' energies and reports every allocated user whose energy exceeds a threshold derived from the unused shifts. This note specifies what is seen at the ports of the top `pucch_top` and of the hardened partition `pucch_head`, the packet formats and the registers. The arithmetic of the search is given in the plan (Data path arithmetic).
+
+All signals are active high unless the name ends in `_n`. Buses are little-endian. Numbers written 0x... are hexadecimal.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - `clk`
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz
+   * - `rst_n`
+     - in
+     - 1
+     - async
+     - core reset of the top and of all four heads
+   * - `ingN_clk` (N = 0..3)
+     - in
+     - 1
+     -
+     - ingress clock of head N, 491.52 MHz, asynchronous to `clk`
+   * - `ingN_rst_n`
+     - in
+     - 1
+     - async
+     - ingress reset of head N
+   * - `ingN_valid`, `ingN_ready`
+     - in, out
+     - 1, 1
+     - `ingN_clk`
+     - ingress handshake of head N
+   * - `ingN_first`
+     - in
+     - 1
+     - `ingN_clk`
+     - marks the first resource element of a slot
+   * - `ingN_data`
+     - in
+     - 64
+     - `ingN_clk`
+     - one resource element for both antennas
+   * - `cmd_valid`, `cmd_ready`
+     - in, out
+     - 1, 1
+     - `clk`
+     - command stream handshake
+   * - `cmd_last`
+     - in
+     - 1
+     - `clk`
+     - last word of a command packet
+   * - `cmd_data`
+     - in
+     - 32
+     - `clk`
+     - command word
+   * - `rpt_valid`, `rpt_ready`
+     - out, in
+     - 1, 1
+     - `clk`
+     - report stream handshake
+   * - `rpt_last`
+     - out
+     - 1
+     - `clk`
+     - last word of a report packet
+   * - `rpt_data`
+     - out
+     - 64
+     - `clk`
+     - report word
+   * - `tck`, `tms`, `tdi`, `tdo`, `trst_n`
+     - in, in, in, out, in
+     - 1 each
+     - `tck`
+     - IEEE 1149.1 test access port
+   * - `test_mode`
+     - in
+     - 1
+     - static
+     - scan test mode (ingress clocks replaced by `clk`, reset synchronizers bypassed)
+   * - `scan_en`
+     - in
+     - 1
+     - `clk`
+     - scan shift enable
+   * - `scan_in`
+     - in
+     - 12
+     - `clk`
+     - bits 7:0 are broadcast to all four heads, bits 11:8 feed the top's own chains
+   * - `scan_out`
+     - out
+     - 20
+     - `clk`
+     - bits 7:0 are the XOR of heads 0 to 2, bits 15:8 head 3 alone, bits 19:16 the top's chains
+
+A transfer takes place on a rising clock edge at which both `valid` and `ready` are high. `valid` never waits for `ready`, and once raised it stays high with stable data until the transfer.
+
+Ingress stream
+--------------
+
+`ingN_data` carries one resource element of both antennas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - antenna 0, in-phase
+   * - 31:16
+     - antenna 0, quadrature
+   * - 47:32
+     - antenna 1, in-phase
+   * - 63:48
+     - antenna 1, quadrature
+
+Every field is two's complement. The elements of a slot arrive symbol by symbol (14 symbols), within a symbol resource block by resource block, and within a block subcarrier by subcarrier (12 subcarriers). The number of blocks is the block count of the slot's configuration. A slot therefore has 12 x 14 x (block count) elements, and `ingN_first` is high with its first element only.
+
+The head counts the elements of a slot. When the count is complete, the slot is reported complete to the sequencer, and further elements without `ingN_first` are discarded. If `ingN_first` arrives before the count is complete, the interrupted slot is reported invalid, and the new slot starts with that element. Elements are also discarded after any reset of the head until the next element flagged `ingN_first`.
+
+The head keeps a slot count from reset. The slot's parity selects the configuration bank, so bank 0 serves the first slot after reset, bank 1 the second, and so on.
+
+Back-pressure: `ingN_ready` falls when the ingress FIFO (8 entries) is full. The FIFO empties into the correlator, which stalls when the write queue (two memory addresses) is full, and the write queue waits for write slots from the sequencer and for the ring position it writes to be free (see Correlation buffer). At the planned rate a symbol arrives in 35,700 core cycles and the stream is never held for long. Sent back to back, slots are held by the ring until earlier slots have been searched.
+
+Command stream
+--------------
+
+A command packet is a header word followed by `length` payload words. `cmd_last` is high with the last word.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:24
+     - opcode
+   * - 23:16
+     - length, the number of payload words
+   * - 15:0
+     - argument
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - argument
+     - length
+     - action
+   * - 0x00
+     - NOP
+     - 0
+     - 0
+     - none
+   * - 0x01
+     - WRITE_REG
+     - register address
+     - 1
+     - writes the payload word to the register
+   * - 0x02
+     - READ_REG
+     - register address
+     - 0
+     - sends a readback packet on the report stream
+   * - 0x03
+     - SLOT_CFG
+     - bits 7:0 slot number
+     - 3 + 7 x blocks
+     - loads the configuration bank given by bit 0 of the slot number
+
+.. list-table:: SLOT_CFG payload
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 3:0
+     - block count, 1 to 8
+   * - 1
+     - 4k+3:4k
+     - cyclic-shift hop of symbol k, k = 0..7, 0 to 11
+   * - 2
+     - 4k+3:4k
+     - cyclic-shift hop of symbol 8+k, k = 0..5
+   * - 3 + 7b
+     - 5k+4:5k
+     - sequence group of symbol k in block b, k = 0..5, 0 to 29
+   * - 4 + 7b
+     - 5k+4:5k
+     - sequence group of symbol 6+k in block b, k = 0..5
+   * - 5 + 7b
+     - 5k+4:5k
+     - sequence group of symbol 12+k in block b, k = 0..1
+   * - 6 + 7b
+     - 7j+c
+     - cover c of shift j allocated in block b, j = 0..3
+   * - 7 + 7b
+     - 7j+c
+     - cover c of shift 4+j allocated, j = 0..3
+   * - 8 + 7b
+     - 7j+c
+     - cover c of shift 8+j allocated, j = 0..3
+   * - 9 + 7b
+     - 7:0
+     - threshold factor F of block b, unsigned, in sixteenths
+
+Bits not listed are ignored.
+
+Packet errors
+~~~~~~~~~~~~~
+
+- A packet whose `cmd_last` comes before or after the word that its length gives is malformed. A short packet ends at its `cmd_last`. For a long one, the receiver discards words up to and including the next `cmd_last`. An unknown opcode is also malformed, and its words are discarded up to `cmd_last`. Every malformed packet increments `ERR_PKT` and has no effect, except that a malformed SLOT_CFG leaves its bank not loaded.
+- A SLOT_CFG whose block count is out of range, whose length is not 3 + 7 x blocks, with a hop above 11 or a group above 29, with a block that has no unused shift (a shift with none of its seven covers allocated), or that names a bank in use, is rejected: `ERR_CFG` increments and the bank is left not loaded. A packet that is both malformed and rejected counts as malformed only.
+- After a core reset the receiver discards words up to and including the first word with `cmd_last`, since a reset can fall inside a packet. A host therefore sends a NOP after reset. Words discarded this way are not counted.
+
+Configuration banks
+~~~~~~~~~~~~~~~~~~~
+
+There are two banks, selected by slot parity. A bank is in one of three states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered when
+   * - free
+     - after reset, and when detection of the bank's slot ends
+   * - loaded
+     - a SLOT_CFG for the bank ends without error
+   * - in use
+     - a head starts a slot of the bank's parity (the first element, flagged `ingN_first`)
+
+SLOT_CFG may write a free or loaded bank, and a loaded bank is simply overwritten. A SLOT_CFG that names a bank in use is rejected. If a bank enters use while a SLOT_CFG is writing it, the packet is rejected at its end. A slot whose bank was not loaded when it entered use is searched with every head invalid, and produces only its slot-end report (head mask 0, slot number as last written). The host must therefore write the configuration of every slot before its first element arrives.
+
+Registers
+---------
+
+Registers are 32 bits. Reserved bits read 0. A write to a read-only or unknown address is ignored, and a read of an unknown address returns 0. Counters saturate at 0xFFFF and clear only on core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x00
+     - ID
+     - RO
+     - 0x50554343
+     - identification
+   * - 0x01
+     - HEAD_EN
+     - RW
+     - 0xF
+     - bits 3:0: head N takes part in detection
+   * - 0x02
+     - DEADLINE
+     - RW
+     - 0x2000
+     - bits 19:0: cycles of `clk` from the first head's slot report to the search
+   * - 0x03
+     - ERR_PKT
+     - RO
+     - 0
+     - bits 15:0: malformed packets
+   * - 0x04
+     - ERR_CFG
+     - RO
+     - 0
+     - bits 15:0: rejected SLOT_CFG packets
+   * - 0x05
+     - RPT_DROP
+     - RO
+     - 0
+     - bits 15:0: reports lost because the report queue was full
+   * - 0x06
+     - STATUS
+     - RO
+     - 0
+     - bits 1:0 bank loaded, bits 3:2 bank in use, bit 4 search running, bit 5 detection running, bits 24:16 report queue occupancy
+
+Report stream
+-------------
+
+Report packets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet
+     - words
+     - word 0 bits 63:60
+   * - detection report
+     - 1
+     - 0x1
+   * - slot-end report
+     - 1
+     - 0x2
+   * - readback
+     - 2
+     - 0x3
+
+.. list-table:: Detection report
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - 0x1
+   * - 59:52
+     - slot number from the SLOT_CFG
+   * - 51:49
+     - block
+   * - 48:45
+     - cyclic shift, 0 to 11
+   * - 44:42
+     - orthogonal cover, 0 to 6
+   * - 41:38
+     - frequency offset of the strongest valid head, 0 to 15
+   * - 37:34
+     - mask of the heads in the sum
+   * - 33:17
+     - summed energy, F17
+   * - 16:0
+     - noise sum of the block, F17
+
+.. list-table:: Slot-end report
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:60
+     - 0x2
+   * - 59:52
+     - slot number
+   * - 51:48
+     - mask of the heads in the sum
+   * - 47
+     - bank
+   * - 46:37
+     - number of detection reports made for the slot, including any dropped
+   * - 36:0
+     - 0
+
+.. list-table:: Readback
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 63:60
+     - 0x3
+   * - 0
+     - 7:0
+     - register address
+   * - 1
+     - 31:0
+     - register value
+
+Other bits are 0. `rpt_last` is high on the last word of every packet. A packet is sent whole. At a packet boundary a pending readback goes first, then the report queue in order. Detection reports of a slot come in order of block, then shift, then cover, followed by its slot-end report.
+
+The report queue holds 256 words. When it is full, a new detection or slot-end report is dropped and `RPT_DROP` increments. Only one readback can be pending: a READ_REG that arrives while one is pending holds `cmd_ready` low until it has been sent, so readback is never lost.
+
+Detection
+---------
+
+Each slot is searched block by block. For each block, the heads' energies (F17) of every (shift, cover) pair are summed over the valid heads, and the sum is rounded to F17. A head is valid for a slot if it is enabled in `HEAD_EN` when the search starts, and it reported the slot complete and correct before the search started. The search of a slot starts when every enabled head has reported it (complete or invalid), or when `DEADLINE` cycles have passed since the first report of any head. A head that is late, disabled, or held in reset is left out of the sum, and the other heads go on.
+
+The unused shifts U of a block are those with no allocated cover. With N = the number of unused shifts and the noise sum Σ the exact sum of the 7N values of their pairs, each allocated pair with sum S is reported when
+
+   112 x N x S > F x Σ
+
+with every F17 value taken at its exact integer value (the threshold is F/16 times the mean). The offset reported is that of the valid head with the largest energy for the pair, the lowest-numbered head on a tie.
+
+F17 is an unsigned floating-point value: bits 16:11 are an exponent x and bits 10:0 a mantissa m, with value m x 2^x. An integer v below 2048 is encoded with x = 0 and m = v. A larger one has x = (bit length of v) - 11 and m = v >> x, truncated.
+
+Timing of a slot
+----------------
+
+The search of one block takes ceil(168 / `LANES`) x 224 cycles of `clk`, plus one cycle for each write slot granted during it. With `LANES` = 8 that is 4,704 cycles, and eight blocks take 37,632 cycles plus write slots. Detection of a slot then takes about 600 cycles. The bench measures `slot_cycles`, from the acceptance of the last ingress element of a slot (over all heads) to its slot-end report, which bounds the plan's figure from above. It must stay within 71,400 cycles.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - `rst_n`
+     - Clears the top (registers, banks, counters, queues) and the core domain of every head. Each head's FIFO is cleared on both sides, and the heads discard elements until the next `ingN_first`. The command receiver discards up to the next `cmd_last`. `cmd_ready` and `rpt_valid` fall as soon as it asserts. `ingN_ready` falls as soon as it asserts, through the head's ingress-domain copy of the reset. A running BIST of the top or a head stops.
+   * - `ingN_rst_n`
+     - Clears the ingress side of head N's FIFO and, through a synchronizer, its core side. `ingN_ready` falls as soon as it asserts. The head reports its interrupted slot invalid and discards elements up to the next `ingN_first`. The top and the other heads go on.
+   * - `trst_n`
+     - Returns the TAP to Test-Logic-Reset with IDCODE selected, and stops a running BIST.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain. A port never accepts a transfer while the logic behind it is in reset: `ready` is low during reset and in the cycle in which the reset ends, and it is first high in the second cycle after release. The slot counter of a head restarts at 0 (bank 0) only on `rst_n`.
+
+Order where requests meet
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - correlation write and lane reads on one macro
+     - The sequencer grants a write slot to all heads at once, at most once every 16 cycles, while any head requests one. In that cycle the lanes of every head pause and each head with a pending write makes it. The search takes one cycle more for each grant.
+   * - correlation write into a ring position whose symbol is not searched yet
+     - The write waits, so the correlator, the FIFO and then `ingN_ready` stall, until the slot that holds the position has been searched.
+   * - SLOT_CFG and a bank in use
+     - rejected, `ERR_CFG` increments
+   * - readback and reports on the report stream
+     - readback first at the next packet boundary
+   * - READ_REG while a readback is pending
+     - `cmd_ready` held low until it is sent
+   * - report queue full
+     - report dropped, `RPT_DROP` increments
+   * - two slots ready to search
+     - in order of their first report
+   * - search of slot n + 2 and detection of slot n on one sum buffer
+     - the search waits for detection to finish
+   * - late head
+     - left out of the sum; its slot is released with the others, and it discards the rest of that slot
+   * - JTAG start of BIST while BIST runs
+     - ignored until the run ends
+
+Test access port
+----------------
+
+The TAP has a 4-bit instruction register, which captures 0b0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0x1
+     - 32 bits, 0x15A70001
+   * - MBIST_CTRL
+     - 0x8
+     - 5 bits: engine mask, bits 3:0 heads 0 to 3, bit 4 the top. Update-DR with a non-zero mask starts those engines.
+   * - MBIST_STATUS
+     - 0x9
+     - 11 bits, captured: bit 0 busy, bits 5:1 done per engine, bits 10:6 fail per engine
+   * - BYPASS
+     - 0xF and every other code
+     - 1 bit
+
+Each engine runs March C- on its macros at the speed of `clk`: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0 up, with all-zero and all-one words. A head's engine tests its four macros in parallel, and the top's its three. While an engine runs, its macros are taken from the function, so BIST is meant for a detector that is idle. The done and fail bits of an engine clear when it is started and stay until the next start or reset.
+
+Partition ports
+---------------
+
+Every partition port except clocks and asynchronous resets is registered inside the partition next to its pin. Signals from the top reach all four heads through the same number of registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - `clk`, `rst_n`
+     - in
+     - 1, 1
+     - core clock and reset
+   * - `ing_clk`, `ing_rst_n`, `ing_valid`, `ing_ready`, `ing_first`, `ing_data`
+     - in/out
+     - 1, 1, 1, 1, 1, 64
+     - ingress stream, as at the top
+   * - `test_mode`, `scan_en`, `scan_in`, `scan_out`
+     - in/out
+     - 1, 1, 8, 8
+     - scan
+   * - `cfg_valid`, `cfg_bank`, `cfg_addr`, `cfg_data`
+     - in
+     - 1, 1, 5, 32
+     - configuration write: address 0 block count, 1 and 2 hop words, 3 + 3b + k group word k of block b (payload words as in SLOT_CFG)
+   * - `seq_grant`
+     - in
+     - 1
+     - write slot
+   * - `seq_cmd_valid`, `seq_cmd_op`, `seq_cmd_bank`, `seq_cmd_blk`
+     - in
+     - 1, 1, 1, 3
+     - search command: op 0 searches block `seq_cmd_blk` of the slot held in bank `seq_cmd_bank`, op 1 releases that slot's ring positions
+   * - `sts_wr_req`
+     - out
+     - 1
+     - a correlation write is pending
+   * - `sts_start`, `sts_start_bank`
+     - out
+     - 1, 1
+     - one-cycle pulse: a slot started with this bank
+   * - `sts_done`, `sts_done_bank`, `sts_done_ok`
+     - out
+     - 1, 1, 1
+     - one-cycle pulse: a slot ended, complete (ok) or invalid
+   * - `nrg_valid`, `nrg_last`, `nrg_energy`, `nrg_offset`, `nrg_pair`, `nrg_blk`, `nrg_bank`
+     - out
+     - 1, 1, 17, 4, 7, 3, 1
+     - one result per (shift, cover) pair, pair = 7 x shift + cover, in increasing order; last on pair 83
+   * - `bist_start`, `bist_abort`
+     - in
+     - 1, 1
+     - one-cycle pulses
+   * - `bist_done`, `bist_fail`
+     - out
+     - 1, 1
+     - BIST result
+
+Correlation buffer
+~~~~~~~~~~~~~~~~~~
+
+The head keeps 16 ring positions of symbols. Symbol s of the head's slot k is written to position (14k + s) mod 16. A position is held from its write until the sequencer releases the slot that wrote it (`seq_cmd_op` = 1, after the search of its last block, or at once for a slot that is not searched). A release of bank p frees the positions of the completed slot of parity p. A head that is still receiving that slot when it is released discards the rest of it and does not report it.
+
+A search command for block b of bank p runs the lanes over the symbols of the head's completed slot of parity p, and produces 84 results on `nrg_*`. The sequencer sends the next command after the previous block's last result has reached the top.

@@ -1,0 +1,120 @@
+Whistler-PUCCH plan
+===================
+
+Whistler-PUCCH is the PUCCH format 1 energy detector of a high-speed-train cell with four remote radio heads of two receive antennas each. It is one strip in ASAP7 with a 1.0 GHz core clock at the SS corner (0.63 V, 100 C). Four identical hardened partitions `pucch_head`, one per head, sit in a row with the shared top logic of `pucch_top` between the second and the third. The ports, registers and packets are specified in the interface note. This plan gives the arithmetic, the schedule, the clocking, the floorplan and the power grid, with the sizes and margins derived from them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned size
+   * - hardened partition, four copies placed R0
+     - `pucch_head`
+     - `u_head0` to `u_head3`, west to east
+     - 23,000 instances, four `sram_256x64`
+   * - top
+     - `pucch_top`
+     - one
+     - 15,000 instances of its own, three `sram_256x64`
+
+The lane count is the parameter `LANES` of `pucch_head` (5 to 12). It is set once from the first synthesis to bring the partition nearest 23,000 instances (see Sizes).
+
+Data path arithmetic
+--------------------
+
+All arithmetic is on exact integers. `>>>` is an arithmetic shift right (floor), and `a mod b` is in 0..b-1.
+
+Correlator
+~~~~~~~~~~
+
+For one antenna, one resource block b and one symbol l, the 12 subcarriers x[n] = (xi, xq) are multiplied by the conjugate of the base sequence. The sequence group u of (b, l) comes from the slot's configuration bank, and φ(n) is the phase of TS 38.211, section 5.2.2.2 (table for sequences of length 12), so that the sequence is exp(jπφ(n)/4). With sign bits a = +1 for φ in {1, -1} (else -1) and c = +1 for φ in {1, 3} (else -1), the product, scaled by √2, is
+
+   y[n] = (a·xi + c·xq, a·xq - c·xi)
+
+The 12-point transform over n gives all 12 cyclic shifts α:
+
+   Y[α] = Σ_n y[n]·T[(α·n) mod 12],  T[k] = C[k] - j·S[k]
+
+with C[k] = round(256·cos(2πk/12)) and S[k] = round(256·sin(2πk/12)), so every twiddle is one of 0, ±128, ±222 and ±256. The transform can be computed in any order (a 4 x 3 prime-factor form needs no twiddles beyond the 3-point ones), since the sum is exact.
+
+Each antenna's 12 results of one (block, symbol) share one exponent e, the smallest value in 0..15 for which every component satisfies -512 ≤ Y >>> (8 + e) ≤ 511. The stored values are v[α] = Y[α] >>> (8 + e), 10-bit I and Q.
+
+Correlation buffer
+~~~~~~~~~~~~~~~~~~
+
+Macro m (0 to 3) holds shifts 3m to 3m+2. Its word at address {b[2:0], antenna, position[3:0]} is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - shift 3m: I in 19:10, Q in 9:0
+   * - 39:20
+     - shift 3m+1
+   * - 59:40
+     - shift 3m+2
+   * - 63:60
+     - exponent e
+
+The position of symbol s of the head's slot k is (14k + s) mod 16.
+
+Lanes
+~~~~~
+
+A block's search has 168 units, one for each pair (shift m, cover c) and half h of the 16 frequency offsets: unit u = 2·(7m + c) + h covers offsets o = 8h to 8h + 7. Unit u runs in lane u mod `LANES` in round u div `LANES`. A round lasts 224 cycles: for each of the lane's eight offsets in turn, 28 steps of (antenna, symbol), antenna 0 symbols 0 to 13, then antenna 1 symbols 0 to 13. In every step all lanes read the same address from all four macros and each lane takes its own shift, (m + h_l) mod 12, where h_l is the cyclic-shift hop of symbol l.
+
+For symbol l, with i = l >>> 1, the rotation phase in 1/256 of a turn is
+
+   θ = (-K[(c·i) mod 7] - 2·(o - 8)·l) mod 256,  K = 0, 37, 73, 110, 146, 183, 219
+
+(K[k] = round(256·k/7)). The rotation is w = (round(127·cos(2πθ/256)), round(127·sin(2πθ/256))), two 8-bit values. With v the lane's 10-bit correlation and e its exponent:
+
+   p = v·w  (complex, 18 bits)
+   q = (p << e) >>> 7
+
+q is added to the pilot sum P for even symbols and to the data sum D for odd symbols. At the end of each antenna the lane adds Pi² + Pq² + Di² + Dq² to the energy E of the offset and clears P and D. Each unit keeps the largest E over its eight offsets, with its offset (the lowest offset on a tie). `nrg_out` merges the two halves of a pair in the same way (half 0 on a tie) and sends F17(E) with the offset. E stays below 2^55.
+
+Sum and detection
+~~~~~~~~~~~~~~~~~
+
+`nrg_sum` adds the exact values of the valid heads' F17 energies and stores the F17 of the sum in `sum_buf`, three sums to a word (pair k at word 28b + k div 3, bits 21(k mod 3) + 20 : 21(k mod 3), with the energy in the upper 17 bits and the offset in the lower 4). The detection rule and the report formats are in the interface note.
+
+Schedule and cycle counts
+-------------------------
+
+- One block costs ceil(168 / `LANES`) x 224 cycles, 4,704 at 8 lanes, plus one cycle per write slot.
+- A slot of eight blocks has 8 x 2 x 14 = 224 correlation addresses per head, so four heads need 896 write slots, at most one every 16 cycles. Under back-to-back unaligned ingress they can take one cycle in 16 of the search, so a block costs 4,704 x 16 / 15 = 5,018 cycles and eight blocks 40,150.
+- Detection reads 224 words twice and takes about 600 cycles.
+- The buffer wraps after two symbol periods, 71,400 cycles, which bounds `slot_cycles`.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, func
+     - period, shift
+     - setup / hold uncertainty
+   * - `clk`
+     - 1.0 ns
+     - 10 ns
+     - 30 / 10 ps
+   * - `ing_clk` (partition), `ing0_clk` to `ing3_clk` (top)
+     - 2.0345 ns
+     - 10 ns
+     - 60 / 10 ps
+   * - `tck` (top)
+     - 20 ns
+     - 20 ns
+     - 30 / 10 ps
+
+The ingress clocks and `tck` are asynchronous to `clk`. In test mode a clock mux behind a wrapper clocks each head's ingress domain from `clk`, so shift has one scan clock. Crossings use two-stage synchronizers behind wrappers: Gray pointers of the ingress FIFO, the reset of each domain into the other, and the BIST start, abort, done and fail bits between `tck` and `clk`.
