@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was shown with a failing case and has been fixed in the plan. The last column names the testbench run (by its plusarg) or the script that covers it, and says so where that test does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Six users on cover 0 of the even shifts leak 0.4 to 1.0 E into covers 1 and 6 of those shifts. A floor taken over unallocated pairs then gives a threshold of 0.15 to 0.33 E at a factor of 2, and a user 10 dB weaker than its neighbours is missed. A block with every pair allocated divides by zero.
+     - high
+     - The floor is the mean over all seven covers of the shifts with no allocated cover. A SLOT_CFG that leaves a block no unused shift is rejected and counted.
+     - `+test=random` (strong and weak users in one block, against the model), `+test=malformed` (the rejected list)
+   * - R2
+     - PUCCH format 1 hops every user's shift per symbol, so a lane fixed on one shift collects about 1/7 of the pilot energy (-17 dB).
+     - high
+     - 14 hop values per slot in the configuration; a lane selects shift (m + h_l) mod 12 in symbol l.
+     - `+test=workload`, `+test=random`, `+test=cfgchange` (non-zero hops, against the model)
+   * - R3
+     - Slot n+1 needs its groups at about t = 35,700 while the search of slot n runs to 38,200, and a block-count change broadcast while head 0 is mid-symbol misframes that head for ever.
+     - high
+     - Two configuration banks selected by slot parity, each head switching at its own slot boundary, the bank travelling with the search and the sums, and a bank freed only when detection of its slot ends.
+     - `+test=cfgchange` (block counts 3, 8 and 1, new groups and hops, unaligned heads)
+   * - R4
+     - 84 pairs over 8 lanes need 11 rounds of 448 cycles, 4,928 cycles a block against the 4,704 planned.
+     - medium
+     - The unit of work is a pair with half of its offsets (168 units of 224 cycles), merged in `nrg_out`. A block costs ceil(168 / LANES) x 224 cycles.
+     - `+test=workload` prints `slot_cycles`, held to 71,400 by the sign-off goal. A per-block cycle check in the bench does not exist yet.
+   * - R5
+     - Four copies shift identical data, so the XOR of all four reads zero on every cycle and a fault common to all copies is invisible.
+     - high
+     - `scan_out[7:0]` is the XOR of heads 0 to 2, `scan_out[15:8]` head 3 alone, and the top's chains use `scan_out[19:16]`.
+     - The scan shift simulation through every chain, with a run on a broken partition chain that it must fail. It does not exist yet.
+   * - R6
+     - A core reset at element 41 of symbol 4 makes the next element count as element 0 of a slot, so every later transform mixes two blocks. Resetting only the read pointer leaves 13 phantom entries.
+     - high
+     - `ing_first` marks a slot's first element, the core side discards until it after any reset, and either reset clears both FIFO pointers through synchronizers.
+     - `+test=reset_core`, `+test=reset_ing` (each reset alone mid-slot, the next slot checked against the model)
+   * - R7
+     - A core reset after word 7 of a 20-word packet makes word 8 a header built from resource-list data, and a bad length swallows every later command.
+     - high
+     - `cmd_last` and `rpt_last` frame packets. A packet whose length disagrees with `cmd_last` is dropped and counted, and after a reset or error the receiver discards up to the next `cmd_last`.
+     - `+test=reset_core` (reset mid-packet), `+test=malformed` (truncated, over-long and unknown packets)
+   * - R8
+     - With `ing0_rst_n` falling 0.3 ns before an edge, a synchronously reset `ready` is still high at that edge, and an element is accepted and lost.
+     - high
+     - The handshake flops at the ports take the synchronized reset as an asynchronous clear (`DFFASRHQNx1`, not scanned), so `ready` falls at assertion.
+     - `+test=reset_core`, `+test=reset_ing` (reset asserted just before an edge with `valid` high, no transfer accepted)
+   * - R9
+     - With `ing1_rst_n` held low for 2 ms, head 1 never reports a slot, the sequencer waits, and the other heads' rings fill.
+     - medium
+     - A head-enable mask and a deadline after the first head's report. A late, disabled or reset head is left out of the sum.
+     - `+test=outage` (head 2 absent, reports of the other three continue), `+test=reset_ing`
+   * - R10
+     - A write queue of 16 addresses x 4 macros x 64 bits is 4,096 flops, about half the partition's logic area, and the 54% outline no longer fits the strip.
+     - high
+     - Write slots on demand, granted to all heads at once at most every 16 cycles, and a queue of two addresses with back-pressure behind it.
+     - Synthesis cell counts and placed utilization in the run records, `slot_cycles` under back-to-back unaligned ingress in `+test=workload`
+   * - R11
+     - With 11 bumps per rail at about 20 mA each and the last VDD bump 30 to 40 um inside the die end, the far corner of `u_head3` drops 2.2%, and pads of both rails in one column cut the M9 straps.
+     - medium
+     - Two bump rows offset by 25 um so that no column holds both rails, end columns 12.5 um inside the die, M8 and M9 straps of 1.6 um at about 30% per rail, and macros counted at their Liberty power.
+     - The top's `ir` check with the bumps as sources, and the IR maps of the four placements. Neither has run yet.
+   * - R12
+     - The top cannot route east-west over a partition, so partition `clk` and `rst_n` pins on the north edge cannot be reached.
+     - medium
+     - The partition's interface pins, `clk` and `rst_n` included, are on its south edge, and every copy is placed R0.
+     - The floorplan check of pin sides (flow/check_floorplan), flat timing of the partition-to-top paths (not yet run)
+   * - R13
+     - 4 x 110 + 4 x 12 + 77 = 565 um against a 560 um die, with no room for the 100 command and report pins at the east end.
+     - medium
+     - 8 um end channels, a die of about 580 x 116 um with a length that is a multiple of 25 um, derived again from the first synthesis.
+     - The floorplan check of aspect ratio, channel widths and utilization
