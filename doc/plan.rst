@@ -81,6 +81,11 @@ For symbol l, with i = l >>> 1, the rotation phase in 1/256 of a turn is
 
 q is added to the pilot sum P for even symbols and to the data sum D for odd symbols. At the end of each antenna the lane adds Pi² + Pq² + Di² + Dq² to the energy E of the offset and clears P and D. Each unit keeps the largest E over its eight offsets, with its offset (the lowest offset on a tie). `nrg_out` merges the two halves of a pair in the same way (half 0 on a tie) and sends F17(E) with the offset. E stays below 2^55.
 
+Offset and cover ambiguity
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16 offset hypotheses span 1/4 of a turn per pair of symbols, which is wider than the 1/7 turn between neighbouring covers. A frequency offset and a cover both appear as a phase ramp over the symbols, so a user on cover c also shows in covers c - 1 and c + 1 at 0.76 to 0.99 of its energy, at the edge of the offset range, and in covers further away at up to 6%. An allocated neighbouring cover of a strong user is then reported too. This is the cost of covering about ±1.75 kHz of Doppler at 30 kHz subcarrier spacing, and the scheduler should not allocate neighbouring covers of one shift to users that it expects at high Doppler. Shifts stay separate, because the transform separates them within each symbol.
+
 Sum and detection
 ~~~~~~~~~~~~~~~~~
 
@@ -118,3 +123,24 @@ Clocking
      - 30 / 10 ps
 
 The ingress clocks and `tck` are asynchronous to `clk`. In test mode a clock mux behind a wrapper clocks each head's ingress domain from `clk`, so shift has one scan clock. Crossings use two-stage synchronizers behind wrappers: Gray pointers of the ingress FIFO, the reset of each domain into the other, and the BIST start, abort, done and fail bits between `tck` and `clk`.
+
+Floorplan
+---------
+
+The strip is five times as long as it is high, because the uplink FFT and demapper sit to the north and the PUSCH equalizer to the south. Each head's stream enters on the north edge above its partition, the command and report streams use the east end, and JTAG and scan the west end.
+
+West to east the die holds an 8 um end channel for the JTAG and scan pins, `u_head0`, a channel, `u_head1`, a channel, the top region, a channel, `u_head2`, a channel, `u_head3`, and an 8 um end channel for the command and report pins. Channels between partitions are at most 12 um wide. A plain 12 um channel runs along the whole south edge and carries the top's east-west buses (configuration, sequencer, write slots, energies, clock and reset, scan and test) with their pipeline registers and repeaters. A 2 um margin runs along the north edge.
+
+Inside a partition the ingress pins sit in the middle of the north edge, with the FIFO and the correlator below them. The four macros stand in two stacks of two, flush with the west and east edges, with their pin edges facing the lanes in the middle (MY on the west, R0 on the east). Lane control and `nrg_out` sit at the south, next to the interface pins, which include `clk` and `rst_n`. The west and east edges carry no pins, because the neighbouring partitions and channels leave no room to route to them. Every copy is placed R0, so one abstract and one grid pattern serve all four placements.
+
+The top region holds the three macros and the top logic. The core clock enters on the north edge above it, and its tree reaches the partitions' `clk` pins through the south channel.
+
+Power grid
+----------
+
+Supply enters only through bumps on M9. The landing pads are 20 um square in two rows 50 um apart, centred on the die. Along a row the pads are 50 um apart and alternate VDD and VSS, so each rail has a pad every 100 um in a row. The second row is offset by 25 um, so no column holds both rails and an M9 strap runs the full height of the die under each pad column. The first and last columns are 12.5 um inside the die ends, so each end has a pad of each rail within 40 um. The partition pitch is not a multiple of 100 um, so each copy sits under a different stretch of the array, and the partition grid must meet its share of the limit in all four placements.
+
+- The top owns M8 (horizontal) and M9 (vertical), which carry only power, as a mesh over the whole die that joins every bump. Straps are 1.6 um wide with 1 um spacing, about 30% of each layer per rail. Via stacks at every crossing reach the partitions' M7 pins and the top's own grid.
+- The partition owns M1 to M7: M1 and M2 follow-pins, M5 and M6 straps, and M7 straps that are its power pins. Over the macros the M5 and M6 straps are spaced to leave the lanes' read buses their tracks, and they reach the macros' M4 rails.
+- The limit is 3% per rail at 1.25 times the peak workload's power, so 2.4% at the workload's own power, which is what sign-off measures. The partition gets 0.6% from its M7 pins and the top 1.8% from the bumps to the partitions' pins and its own cells. A project script adds the top's drop at each partition to the partition's own map, for each of the four placements. The end partitions are the worst placements.
+- At about 160 mW for the peak workload, 19 x 2.8 mW of it in the macros at their Liberty power, the strip draws about 2.4 W/mm2, or about 20 mA per bump.
