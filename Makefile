@@ -1,0 +1,114 @@
+include flow/settings.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-head place-head abstract-head synth-top place-top ci-flow early clean-head clean-top
+
+HEAD := build/pucch_head
+TOP  := build/pucch_top
+
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+HEAD_RTL   ?= $(COMMON_RTL) $(sort $(wildcard rtl/head/*.sv))
+TOP_RTL    ?= $(HEAD_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# Each stage reruns when the content of its inputs or the values of its settings
+# change, never for a date alone (see flow/stamp.py).
+values   = $(foreach name,$(1),$(name)=$($(name)))
+STAMP    = python3 flow/stamp.py $@ $(filter-out FORCE,$^) --
+OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+LOG      = 2>&1 | tee $(@D)/logs/$(basename $(@F)).log
+
+SYNTH_SETTINGS = CLOCK_PS DONT_USE SLOW_LIBS SRAM_LIB FLOP_LIB TIE_HI TIE_LO BUF_CELL
+OR_SETTINGS    = THREADS TECH_LEF CELL_LEFS SRAM_LEF SLOW_LIBS SRAM_LIB
+HEAD_FLOORPLAN = HEAD_WIDTH HEAD_HEIGHT MACRO_HALO PIN_STRIP TAP_DISTANCE
+HEAD_GRID      = M5_PITCH M6_PITCH M7_PITCH MACRO_M5_PITCH MACRO_M5_STRAPS MACRO_PIN_CLEAR MACRO_HALO
+PLACE_SETTINGS = PLACE_DENSITY DONT_USE
+TOP_FLOORPLAN  = DIE_WIDTH DIE_HEIGHT HEAD_X HEAD_Y HEAD_WIDTH HEAD_HEIGHT TOP_REGION MACRO_HALO TAP_DISTANCE
+TOP_GRID       = M5_PITCH M6_PITCH M7_PITCH BUMP_STRAP_WIDTH BUMP_STRAP_SPACING BUMP_STRAP_PITCH MACRO_HALO
+
+HEAD_ENV = FLOW_DIR=flow TOP=pucch_head OUT=$(HEAD) SDC=constraints/pucch_head.sdc \
+           SCAN_CHAINS=8 SCAN_IN_FIRST=0 SCAN_OUT_FIRST=0 SIGNAL_LAYERS=$(HEAD_SIGNAL_LAYERS) CLOCK_LAYERS=$(HEAD_CLOCK_LAYERS)
+TOP_ENV  = FLOW_DIR=flow TOP=pucch_top OUT=$(TOP) SDC=constraints/pucch_top.sdc \
+           SCAN_CHAINS=4 SCAN_IN_FIRST=8 SCAN_OUT_FIRST=16 SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
+           BLOCK_LEFS=$(HEAD)/pucch_head.lef BLOCK_LIBS=$(HEAD)/pucch_head_ss.lib
+
+# PARTITION
+synth-head: $(HEAD)/synth.v
+place-head: $(HEAD)/placed.odb $(HEAD)/placed.png
+abstract-head: $(HEAD)/pucch_head.lef $(HEAD)/pucch_head_ss.lib
+
+$(HEAD)/synth.sha: $(HEAD_RTL) flow/synth.tcl flow/cell_report.py FORCE
+	@$(STAMP) LANES=$(LANES) $(call values,$(SYNTH_SETTINGS))
+$(HEAD)/synth.v: $(HEAD)/synth.sha
+	@mkdir -p $(@D)/logs
+	TOP=pucch_head OUT=$(@D) BLOCKS= RTL_FILES="$(HEAD_RTL)" \
+	  yosys -q -c flow/synth.tcl -l $(@D)/logs/synth.log
+	python3 flow/cell_report.py $(@D) pucch_head LANES=$(LANES)
+
+$(HEAD)/scan.sha: $(HEAD)/synth.v flow/scan_replace.tcl flow/platform.tcl constraints/pucch_head.sdc FORCE
+	@$(STAMP) $(call values,$(OR_SETTINGS))
+$(HEAD)/scan.odb: $(HEAD)/scan.sha
+	$(HEAD_ENV) $(OPENROAD) flow/scan_replace.tcl $(LOG)
+
+$(HEAD)/floorplan.sha: $(HEAD)/scan.odb flow/floorplan_head.tcl flow/pins.tcl FORCE
+	@$(STAMP) $(call values,$(HEAD_FLOORPLAN))
+$(HEAD)/floorplan.odb: $(HEAD)/floorplan.sha
+	$(HEAD_ENV) $(OPENROAD) flow/floorplan_head.tcl $(LOG)
+
+$(HEAD)/pdn.sha: $(HEAD)/floorplan.odb flow/pdn_head.tcl FORCE
+	@$(STAMP) $(call values,$(HEAD_GRID))
+$(HEAD)/pdn.odb: $(HEAD)/pdn.sha
+	$(HEAD_ENV) $(OPENROAD) flow/pdn_head.tcl $(LOG)
+
+$(HEAD)/place.sha: $(HEAD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/pucch_head.sdc FORCE
+	@$(STAMP) $(call values,$(PLACE_SETTINGS) HEAD_SIGNAL_LAYERS HEAD_CLOCK_LAYERS)
+$(HEAD)/placed.odb: $(HEAD)/place.sha
+	$(HEAD_ENV) $(OPENROAD) flow/place.tcl $(LOG)
+$(HEAD)/placed.png: $(HEAD)/placed.odb flow/image.tcl
+	$(HEAD_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > /dev/null 2>&1
+
+# Each view in a session of its own with only the slow corner loaded.
+$(HEAD)/pucch_head.lef: $(HEAD)/placed.odb flow/abstract.tcl
+	$(HEAD_ENV) $(OPENROAD) flow/abstract.tcl $(LOG)
+$(HEAD)/pucch_head_ss.lib: $(HEAD)/placed.odb flow/timing_model.tcl constraints/pucch_head.sdc
+	$(HEAD_ENV) BLOCK_VIEW=1 $(OPENROAD) flow/timing_model.tcl $(LOG)
+
+# TOP
+synth-top: $(TOP)/synth.v
+place-top: $(TOP)/placed.odb $(TOP)/placed.png
+
+$(TOP)/synth.sha: $(TOP_RTL) flow/synth.tcl flow/cell_report.py FORCE
+	@$(STAMP) $(call values,$(SYNTH_SETTINGS))
+$(TOP)/synth.v: $(TOP)/synth.sha
+	@mkdir -p $(@D)/logs
+	TOP=pucch_top OUT=$(@D) BLOCKS=pucch_head RTL_FILES="$(TOP_RTL)" \
+	  yosys -q -c flow/synth.tcl -l $(@D)/logs/synth.log
+	python3 flow/cell_report.py $(@D) pucch_top
+
+$(TOP)/scan.sha: $(TOP)/synth.v $(HEAD)/pucch_head.lef $(HEAD)/pucch_head_ss.lib flow/scan_replace.tcl flow/platform.tcl constraints/pucch_top.sdc FORCE
+	@$(STAMP) $(call values,$(OR_SETTINGS))
+$(TOP)/scan.odb: $(TOP)/scan.sha
+	$(TOP_ENV) $(OPENROAD) flow/scan_replace.tcl $(LOG)
+
+$(TOP)/floorplan.sha: $(TOP)/scan.odb flow/floorplan_top.tcl flow/pins.tcl FORCE
+	@$(STAMP) $(call values,$(TOP_FLOORPLAN))
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sha
+	$(TOP_ENV) $(OPENROAD) flow/floorplan_top.tcl $(LOG)
+
+$(TOP)/pdn.sha: $(TOP)/floorplan.odb flow/pdn_top.tcl FORCE
+	@$(STAMP) $(call values,$(TOP_GRID))
+$(TOP)/pdn.odb: $(TOP)/pdn.sha
+	$(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl $(LOG)
+
+$(TOP)/place.sha: $(TOP)/pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/pucch_top.sdc FORCE
+	@$(STAMP) $(call values,$(PLACE_SETTINGS) TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS)
+$(TOP)/placed.odb: $(TOP)/place.sha
+	$(TOP_ENV) $(OPENROAD) flow/place.tcl $(LOG)
+$(TOP)/placed.png: $(TOP)/placed.odb flow/image.tcl
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > /dev/null 2>&1
+
+clean-head:
+	rm -rf $(HEAD)
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,114 @@
+# MODE
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode func
+}
+if {$mode ni {func shift}} {
+    error "pucch_head.sdc: unknown mode $mode"
+}
+# Views of the block are written without a driver on the clock ports, because
+# write_timing_model would count that driver into every arc.
+set block_view [expr {[info exists ::env(BLOCK_VIEW)] && $::env(BLOCK_VIEW)}]
+
+# CLK
+set clk_period [dict get {func 1000 shift 10000} $mode]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# ING_CLK
+# In shift the clock mux hands the ingress domain to clk, so ing_clk reaches nothing.
+if {$mode eq "func"} {
+    create_clock -name ing_clk -period 2034.5 [get_ports ing_clk]
+    set_clock_uncertainty -setup 60 [get_clocks ing_clk]
+    set_clock_uncertainty -hold 10 [get_clocks ing_clk]
+}
+
+# TEST CONTROLS
+# test_mode is static, and scan_en shifts only in the shift mode.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# PORT DRIVERS AND LOADS
+proc ports_except {ports patterns} {
+    lmap port $ports {
+        set name [get_full_name $port]
+        expr {[lsearch -glob $patterns $name] < 0 ? $port : [continue]}
+    }
+}
+set clock_ports [get_ports {clk ing_clk}]
+set ingress_in  [get_ports {ing_valid ing_first ing_data[*]}]
+set ingress_out [get_ports ing_ready]
+set core_in  [ports_except [all_inputs] {clk ing_clk rst_n ing_rst_n ing_valid ing_first ing_data*}]
+set core_out [ports_except [all_outputs] {ing_ready}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [ports_except [all_inputs] {clk ing_clk}]
+if {!$block_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
+}
+set_load 4 $ingress_out
+set_load 10 $core_out
+
+# CORE INTERFACE
+# Every port is registered at its pin. The budget is 300 ps inside the block from
+# the mean clock arrival, so the top owns the other 700 ps of the cycle.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set core_budget [dict get {func 700 shift 5000} $mode]
+set_input_delay {*}$core_clock -max $core_budget $core_in
+set_input_delay {*}$core_clock -min 0 $core_in
+set_output_delay {*}$core_clock -max $core_budget $core_out
+set_output_delay {*}$core_clock -min 0 $core_out
+
+# INGRESS INTERFACE
+# The head's ingress pins face the top's pins across the 2 um north margin, so
+# the block takes the top's pin budget unchanged.
+if {$mode eq "func"} {
+    set_input_delay -clock ing_clk -max 900 $ingress_in
+    set_input_delay -clock ing_clk -min 0 $ingress_in
+    set_output_delay -clock ing_clk -max 900 $ingress_out
+    set_output_delay -clock ing_clk -min 0 $ingress_out
+} else {
+    set_input_delay {*}$core_clock -max $core_budget $ingress_in
+    set_input_delay {*}$core_clock -min 0 $ingress_in
+    set_output_delay {*}$core_clock -max $core_budget $ingress_out
+    set_output_delay {*}$core_clock -min 0 $ingress_out
+}
+
+# RESETS
+# Both resets assert asynchronously and release through the synchronizers (in
+# shift through their bypass), so they are bounded to one period of the clock they
+# release into instead of being timed against a clock edge.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay [expr {$mode eq "func" ? 2034.5 : $clk_period}] -ignore_clock_latency -from [get_ports ing_rst_n]
+set_false_path -hold -from [get_ports ing_rst_n]
+
+# CROSSINGS
+if {$mode eq "func"} {
+    set first_stages [get_pins *.meta*_reg/D]
+
+    # Gray pointers of the ingress FIFO and the reset copies meet their synchronizers.
+    # A bound of one core period keeps the pointer bits' skew below one period of
+    # either clock.
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ing_clk] -to $first_stages
+    set_false_path -hold -from [get_clocks ing_clk] -to $first_stages
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $first_stages
+    set_false_path -hold -from [get_clocks clk] -to $first_stages
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The macros have only a typical view.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]

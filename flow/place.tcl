@@ -1,0 +1,52 @@
+source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/pins.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+set level $::env(TOP)
+set reports $::env(OUT)/reports
+load_stage $::env(OUT)/pdn.odb
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# PINS
+# The partition's pins follow its cells: a first placement without them, then
+# the pins, then the real placement.
+if {$level eq "pucch_head"} {
+    global_placement -skip_io -density $::env(PLACE_DENSITY)
+    head_pin_constraints $::env(HEAD_WIDTH)
+    head_place_pins
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+stitch_scan $::env(SCAN_CHAINS) $::env(SCAN_IN_FIRST) $::env(SCAN_OUT_FIRST) $reports/scan_chains.txt
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.txt
+report_checks -unconstrained -path_delay max -group_path_count 3 > $reports/place_unconstrained.txt
+set handle [open $reports/place_summary.txt w]
+puts $handle "wns_ns [format %.3f [expr {[sta::worst_slack_cmd max] * 1e9}]]"
+puts $handle "tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]"
+puts $handle "hold_ns [format %.3f [expr {[sta::worst_slack_cmd min] * 1e9}]]"
+puts $handle "area_um2 [format %.1f [expr {[rsz::design_area] * 1e12}]]"
+puts $handle "utilization [format %.3f [rsz::utilization]]"
+close $handle
+
+write_stage placed
+write_def $::env(OUT)/placed.def

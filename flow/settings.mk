@@ -1,0 +1,55 @@
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_LIST      := L R SL
+
+export PLATFORM_DIR
+export TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS  := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SRAM_LEF   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SRAM_LIB   := $(LIB_DIR)/fakeram_256x64.lib
+
+# The first flavour listed gives the flops and the clock buffers.
+slow_libs = $(foreach vt,$(1),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+export SLOW_LIBS := $(call slow_libs,$(VT_LIST))
+export FLOP_LIB  := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# SYNTHESIS
+LANES ?= 8
+export LANES
+export CLOCK_PS := 1000
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+export TIE_HI   := TIEHIx1_ASAP7_75t_L H
+export TIE_LO   := TIELOx1_ASAP7_75t_L L
+export BUF_CELL := BUFx2_ASAP7_75t_L A Y
+
+# OPENROAD
+# Results repeat exactly only at a fixed thread count.
+export THREADS := 8
+
+# FLOORPLAN
+export HEAD_WIDTH        := 110.16
+export HEAD_HEIGHT       := 102.06
+export MACRO_HALO        := 1.08
+export PIN_STRIP         := 4.0
+export TAP_DISTANCE      := 25
+
+# POWER GRID
+export M5_PITCH        := 5.4
+export M6_PITCH        := 5.4
+export M7_PITCH        := 10.8
+export MACRO_M5_PITCH  := 2.7
+export MACRO_M5_STRAPS := 5
+export MACRO_PIN_CLEAR := 2.0
+
+# PLACEMENT
+export PLACE_DENSITY := 0.60
+HEAD_SIGNAL_LAYERS   := M2-M6
+HEAD_CLOCK_LAYERS    := M4-M6
+TOP_SIGNAL_LAYERS    := M2-M7
+TOP_CLOCK_LAYERS     := M4-M7
