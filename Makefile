@@ -3,7 +3,7 @@ include flow/settings.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-head place-head abstract-head synth-top place-top ci-flow early clean-head clean-top
+.PHONY: FORCE synth-head place-head abstract-head synth-top place-top ci-flow early bumps clean-head clean-top
 
 HEAD := build/pucch_head
 TOP  := build/pucch_top
@@ -24,8 +24,8 @@ OR_SETTINGS    = THREADS TECH_LEF CELL_LEFS SRAM_LEF SLOW_LIBS SRAM_LIB
 HEAD_FLOORPLAN = HEAD_WIDTH HEAD_HEIGHT MACRO_HALO PIN_STRIP TAP_DISTANCE
 HEAD_GRID      = M5_PITCH M6_PITCH M7_PITCH MACRO_M5_PITCH MACRO_M5_STRAPS MACRO_PIN_CLEAR MACRO_HALO
 PLACE_SETTINGS = PLACE_DENSITY DONT_USE
-TOP_FLOORPLAN  = DIE_WIDTH DIE_HEIGHT HEAD_X HEAD_Y HEAD_WIDTH HEAD_HEIGHT TOP_REGION MACRO_HALO TAP_DISTANCE
-TOP_GRID       = M5_PITCH M6_PITCH M7_PITCH BUMP_STRAP_WIDTH BUMP_STRAP_SPACING BUMP_STRAP_PITCH MACRO_HALO
+TOP_FLOORPLAN  = DIE_WIDTH DIE_HEIGHT HEAD_X HEAD_Y TOP_REGION MACRO_HALO PIN_STRIP TAP_DISTANCE
+TOP_GRID       = M5_PITCH M6_PITCH M7_PITCH BUMP_STRAP MACRO_HALO
 
 HEAD_ENV = FLOW_DIR=flow TOP=pucch_head OUT=$(HEAD) SDC=constraints/pucch_head.sdc \
            SCAN_CHAINS=8 SCAN_IN_FIRST=0 SCAN_OUT_FIRST=0 SIGNAL_LAYERS=$(HEAD_SIGNAL_LAYERS) CLOCK_LAYERS=$(HEAD_CLOCK_LAYERS)
@@ -107,6 +107,27 @@ $(TOP)/placed.odb: $(TOP)/place.sha
 	$(TOP_ENV) $(OPENROAD) flow/place.tcl $(LOG)
 $(TOP)/placed.png: $(TOP)/placed.odb flow/image.tcl
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > /dev/null 2>&1
+
+# CHECKS
+# The partition through placement, held to the plan and to its constraints in
+# both modes; CI runs this on every landing.
+CHECK_HEAD = CHECK_ODB=$(HEAD)/placed.odb SCAN_CHAINS=8 UTIL_MIN=0.50 UTIL_MAX=0.68 SIGNAL_TOP=M6 SUPPLY_TOP=M7
+
+ci-flow: $(HEAD)/checks.ok
+$(HEAD)/checks.ok: $(HEAD)/placed.odb flow/check_floorplan.tcl flow/check_design.tcl
+	$(CHECK_HEAD) $(OPENROAD) flow/check_floorplan.tcl $(LOG)
+	$(HEAD_ENV) CHECK_MODE=func $(OPENROAD) flow/check_design.tcl 2>&1 | tee $(@D)/logs/check_func.log
+	$(HEAD_ENV) CHECK_MODE=shift $(OPENROAD) flow/check_design.tcl 2>&1 | tee $(@D)/logs/check_shift.log
+	touch $@
+
+early: $(HEAD)/placed.odb $(TOP)/synth.v
+	signoff run signoff/pucch_head.toml --early $(HEAD)/placed.odb --out build/signoff/pucch_head.early -j 2
+	signoff run signoff/pucch_top.toml --early $(TOP)/synth.v --out build/signoff/pucch_top.early -j 2
+
+# Bump map for signoff's drop analysis, committed with its generator.
+bumps: flow/pucch_top_bumps.toml
+flow/pucch_top_bumps.toml: flow/bumps.py flow/settings.mk
+	python3 flow/bumps.py --die $(DIE_WIDTH) $(DIE_HEIGHT) --strap $(BUMP_STRAP) --out $@
 
 clean-head:
 	rm -rf $(HEAD)

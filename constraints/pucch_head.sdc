@@ -82,6 +82,16 @@ if {$mode eq "func"} {
     set_output_delay {*}$core_clock -min 0 $ingress_out
 }
 
+# SCAN CHAINS
+# In func scan_en is held at 0, so no scan input ever captures. The kit's scan
+# flops keep an SI check without a condition, which would time each hop of a
+# chain in func, across clocks where a chain passes from one domain to another.
+# The netlist before scan replacement has no SI pins.
+set scan_inputs [get_pins -quiet */SI]
+if {$mode eq "func" && [llength $scan_inputs]} {
+    set_false_path -to $scan_inputs
+}
+
 # RESETS
 # Both resets assert asynchronously and release through the synchronizers (in
 # shift through their bypass), so they are bounded to one period of the clock they
@@ -102,6 +112,13 @@ if {$mode eq "func"} {
     set_false_path -hold -from [get_clocks ing_clk] -to $first_stages
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $first_stages
     set_false_path -hold -from [get_clocks clk] -to $first_stages
+
+    # FIFO words are read by the core domain while they are held. A word is written
+    # on the same ingress edge as its Gray pointer, which the core sees two edges
+    # later at the earliest, so the word gets the same bound as the pointer.
+    set fifo_words [get_cells u_ing_fifo.g_entry*.entry*_reg]
+    set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
+    set_false_path -hold -from $fifo_words -to [get_clocks clk]
 }
 
 # DERATES

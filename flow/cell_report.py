@@ -15,11 +15,11 @@ def main(out, level, *values):
     block = stat[stat.index(f"=== {level} ==="):]
     counts = Counter()
     areas = Counter()
-    for count, area, cell in re.findall(r"^\s+(\d+)\s+([\d.E+]+)\s+(\S+)$", block, re.M):
-        if cell == "cells":
+    for count, area, cell in re.findall(r"^\s+(\d+)\s+([\d.E+]+|-)\s+(\S+)$", block, re.M):
+        if cell in ("cells", "wires", "bits", "ports", "memories"):
             continue
         counts[cell] += int(count)
-        areas[cell] += float(area)
+        areas[cell] += float(area) if area != "-" else 0.0
 
     macros = {cell for cell in counts if not FLAVOUR.search(cell)}
     lef = Path(os.environ["SRAM_LEF"]).read_text()

@@ -21,3 +21,26 @@ proc head_place_pins {} {
     place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 18 -min_distance 2 \
         -min_distance_in_tracks -exclude left:* -exclude right:*
 }
+
+# TOP
+# Each head's ingress pins stand on the north edge straight above the head's own,
+# clk and rst_n above the top region, the streams on the east end, and JTAG and
+# scan on the west end.
+proc top_pin_constraints {region_west region_east} {
+    set block [ord::get_db_block]
+    foreach head {0 1 2 3} {
+        set box [[$block findInst u_head$head] getBBox]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set_io_pin_constraint -pin_names [get_ports ing${head}_*] \
+            -region top:[expr {$middle - 14}]-[expr {$middle + 14}]
+    }
+    set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:$region_west-$region_east
+    set_io_pin_constraint -pin_names [get_ports {cmd_* rpt_*}] -region right:*
+    set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n test_mode scan_en scan_in[*] scan_out[*]}] \
+        -region left:*
+}
+
+proc top_place_pins {} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 3 -min_distance 2 -min_distance_in_tracks \
+        -exclude bottom:*
+}

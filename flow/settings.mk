@@ -20,7 +20,7 @@ export SLOW_LIBS := $(call slow_libs,$(VT_LIST))
 export FLOP_LIB  := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # SYNTHESIS
-LANES ?= 8
+LANES ?= 5
 export LANES
 export CLOCK_PS := 1000
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
@@ -31,13 +31,22 @@ export BUF_CELL := BUFx2_ASAP7_75t_L A Y
 # OPENROAD
 # Results repeat exactly only at a fixed thread count.
 export THREADS := 8
+export IMAGE_RESOLUTION := 0.08
 
 # FLOORPLAN
-export HEAD_WIDTH        := 110.16
-export HEAD_HEIGHT       := 102.06
+export HEAD_WIDTH        := 137.808
+export HEAD_HEIGHT       := 121.5
 export MACRO_HALO        := 1.08
 export PIN_STRIP         := 4.0
 export TAP_DISTANCE      := 25
+
+# The strip, west to east: end channel, u_head0, u_head1, top region, u_head2,
+# u_head3, end channel, above a 12 um south channel and below a 2 um margin.
+export DIE_WIDTH  := 675
+export DIE_HEIGHT := 135.81
+export HEAD_X     := 8.064 155.328 381.696 528.96
+export HEAD_Y     := 12.15
+export TOP_REGION := 302.592 12.15 372.24 133.65
 
 # POWER GRID
 export M5_PITCH        := 5.4
@@ -46,9 +55,11 @@ export M7_PITCH        := 10.8
 export MACRO_M5_PITCH  := 2.7
 export MACRO_M5_STRAPS := 5
 export MACRO_PIN_CLEAR := 2.0
+# M8 and M9 mesh of the top: offset, width, spacing and pitch of each rail pair
+export BUMP_STRAP      := 2.0 1.6 1.0 5.4
 
 # PLACEMENT
-export PLACE_DENSITY := 0.60
+export PLACE_DENSITY := 0.70
 HEAD_SIGNAL_LAYERS   := M2-M6
 HEAD_CLOCK_LAYERS    := M4-M6
 TOP_SIGNAL_LAYERS    := M2-M7
