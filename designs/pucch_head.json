@@ -75,7 +75,8 @@
     "instance": "dut.u_head0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/pucch_model.py",
