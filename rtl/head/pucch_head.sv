@@ -1,6 +1,6 @@
 // Hardened partition of one radio head with ingress, correlator, correlation buffer and search.
 module pucch_head #(
-  parameter int LANES = 8
+  parameter int LANES = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
