@@ -130,11 +130,13 @@ Ingress stream
 
 Every field is two's complement. The elements of a slot arrive symbol by symbol (14 symbols), within a symbol resource block by resource block, and within a block subcarrier by subcarrier (12 subcarriers). The number of blocks is the block count of the slot's configuration. A slot therefore has 12 x 14 x (block count) elements, and `ingN_first` is high with its first element only.
 
-The head counts the elements of a slot. When the count is complete, the slot is reported complete to the sequencer, and further elements without `ingN_first` are discarded. If `ingN_first` arrives before the count is complete, the interrupted slot is reported invalid, and the new slot starts with that element. Elements are also discarded after any reset of the head until the next element flagged `ingN_first`.
+The head takes the block count from the slot's bank when the first element arrives. A bank that has not received a block count since reset frames its slots as eight blocks.
+
+The head counts the elements of a slot. When the count is complete, the head writes the slot's last correlation words to its macros and only then reports the slot complete to the sequencer. Elements that arrive in the meantime wait in the FIFO. After that, elements without `ingN_first` are discarded. If `ingN_first` arrives before the count is complete, the interrupted slot is reported invalid, and the new slot starts with that element. Elements are also discarded after any reset of the head until the next element flagged `ingN_first`.
 
 The head keeps a slot count from reset. The slot's parity selects the configuration bank, so bank 0 serves the first slot after reset, bank 1 the second, and so on.
 
-Back-pressure: `ingN_ready` falls when the ingress FIFO (8 entries) is full. The FIFO empties into the correlator, which stalls when the write queue (two memory addresses) is full, and the write queue waits for write slots from the sequencer and for the ring position it writes to be free (see Correlation buffer). At the planned rate a symbol arrives in 35,700 core cycles and the stream is never held for long. Sent back to back, slots are held by the ring until earlier slots have been searched.
+`ingN_ready` falls when 6 or 7 of the 8 ingress FIFO entries are in use, because the count includes elements accepted but not yet written to the FIFO. The FIFO empties into the correlator, which stalls when the write queue (two memory addresses) is full, and the write queue waits for write slots from the sequencer and for its ring position (see Correlation buffer). At the planned rate a symbol arrives in 35,700 core cycles and the stream is never held for long. Sent back to back, slots are held by the ring until earlier slots have been searched.
 
 Command stream
 --------------
@@ -224,8 +226,11 @@ Bits not listed are ignored.
 Packet errors
 ~~~~~~~~~~~~~
 
-- A packet whose `cmd_last` comes before or after the word that its length gives is malformed. A short packet ends at its `cmd_last`. For a long one, the receiver discards words up to and including the next `cmd_last`. An unknown opcode is also malformed, and its words are discarded up to `cmd_last`. Every malformed packet increments `ERR_PKT` and has no effect, except that a malformed SLOT_CFG leaves its bank not loaded.
-- A SLOT_CFG whose block count is out of range, whose length is not 3 + 7 x blocks, with a hop above 11 or a group above 29, with a block that has no unused shift (a shift with none of its seven covers allocated), or that names a bank in use, is rejected: `ERR_CFG` increments and the bank is left not loaded. A packet that is both malformed and rejected counts as malformed only.
+- A packet whose `cmd_last` comes before or after the word that its length gives is malformed. A short packet ends at its `cmd_last`. For a long one, the receiver discards words up to and including the next `cmd_last`.
+- NOP and READ_REG have length 0 and WRITE_REG length 1. Any other length makes the packet malformed, even when `cmd_last` agrees with it.
+- An unknown opcode is malformed, and its words are discarded up to `cmd_last`.
+- Every malformed packet increments `ERR_PKT` and has no other effect, except that a malformed SLOT_CFG leaves a bank that is not in use free (see Configuration banks).
+- A SLOT_CFG is rejected if its block count is out of range, its length is not 3 + 7 x blocks, a hop is above 11 or a group above 29, a block has no unused shift (a shift with none of its seven covers allocated), or it names a bank in use. `ERR_CFG` increments, and a bank that is not in use is left free. A SLOT_CFG of length 0 that ends on its header is rejected in this way, not malformed. A packet that is both malformed and rejected counts as malformed only.
 - After a core reset the receiver discards words up to and including the first word with `cmd_last`, since a reset can fall inside a packet. A host therefore sends a NOP after reset. Words discarded this way are not counted.
 
 Configuration banks
@@ -239,18 +244,20 @@ There are two banks, selected by slot parity. A bank is in one of three states:
    * - state
      - entered when
    * - free
-     - after reset, and when detection of the bank's slot ends
+     - after reset, when detection of the bank's slot ends, when a SLOT_CFG header names the bank while it is not in use, and for a loaded bank when the top's BIST engine starts
    * - loaded
      - a SLOT_CFG for the bank ends without error
    * - in use
      - a head starts a slot of the bank's parity (the first element, flagged `ingN_first`)
 
-SLOT_CFG may write a free or loaded bank, and a loaded bank is simply overwritten. A SLOT_CFG that names a bank in use is rejected. If a bank enters use while a SLOT_CFG is writing it, the packet is rejected at its end. A slot whose bank was not loaded when it entered use is searched with every head invalid, and produces only its slot-end report (head mask 0, slot number as last written). The host must therefore write the configuration of every slot before its first element arrives.
+A bank in use does not count as loaded. SLOT_CFG may write a free or loaded bank. Its header makes the bank free and sets the bank's slot number at once. The payload words are written to the bank as they arrive, for as long as the packet has no error and the bank is not in use, so a packet that fails part-way leaves the bank free and partly overwritten. If a bank enters use while a SLOT_CFG is writing it, the packet is rejected at its end.
+
+A slot whose bank was not loaded when it entered use is not searched (see Detection). The host must therefore write the configuration of every slot before its first element arrives, and write both banks again after the top's BIST, which overwrites the stored block tables.
 
 Registers
 ---------
 
-Registers are 32 bits. Reserved bits read 0. A write to a read-only or unknown address is ignored, and a read of an unknown address returns 0. Counters saturate at 0xFFFF and clear only on core reset.
+Registers are 32 bits. Reserved bits read 0. The address is the whole 16-bit argument, so 0x0100 is an unknown address. A write to a read-only or unknown address is ignored, and a read of an unknown address returns 0. Counters saturate at 0xFFFF and clear only on core reset.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +301,7 @@ Registers are 32 bits. Reserved bits read 0. A write to a read-only or unknown a
      - STATUS
      - RO
      - 0
-     - bits 1:0 bank loaded, bits 3:2 bank in use, bit 4 search running, bit 5 detection running, bits 24:16 report queue occupancy
+     - bits 1:0 bank loaded, bits 3:2 bank in use, bit 4 search running, bit 5 detection running, bits 24:16 report queue occupancy (0 to 256). It reads 0x3 with both banks loaded, 0x6 once slot 0 has started and before its search, and 0 when idle.
 
 Report stream
 -------------
@@ -370,19 +377,21 @@ Report packets:
      - 0x3
    * - 0
      - 7:0
-     - register address
+     - bits 7:0 of the register address
    * - 1
      - 31:0
      - register value
 
-Other bits are 0. `rpt_last` is high on the last word of every packet. A packet is sent whole. At a packet boundary a pending readback goes first, then the report queue in order. Detection reports of a slot come in order of block, then shift, then cover, followed by its slot-end report.
+Other bits are 0. `rpt_last` is high on the last word of every packet. A packet is sent whole. At a packet boundary a pending readback goes first, then the report queue in order. Detection reports of a slot come in order of block, then shift, then cover, followed by its slot-end report. The readback value is sampled when the receiver executes the READ_REG, and only one readback is pending at a time.
 
-The report queue holds 256 words. When it is full, a new detection or slot-end report is dropped and `RPT_DROP` increments. Only one readback can be pending: a READ_REG that arrives while one is pending holds `cmd_ready` low until it has been sent, so readback is never lost.
+The report queue holds 256 words and the transmitter's output register one more, so 257 words are held while `rpt_ready` is low. When the queue is full, a new detection or slot-end report is dropped and `RPT_DROP` increments. With `rpt_ready` high the queue drains at 2 words every 3 cycles.
 
 Detection
 ---------
 
-Each slot is searched block by block. For each block, the heads' energies (F17) of every (shift, cover) pair are summed over the valid heads, and the sum is rounded to F17. A head is valid for a slot if it is enabled in `HEAD_EN` when the search starts, and it reported the slot complete and correct before the search started. The search of a slot starts when every enabled head has reported it (complete or invalid), or when `DEADLINE` cycles have passed since the first report of any head. A head that is late, disabled, or held in reset is left out of the sum, and the other heads go on.
+Each slot is searched block by block. For each block, the heads' energies (F17) of every (shift, cover) pair are summed over the valid heads, and the sum is encoded as F17. A sum beyond the largest F17 value is reported as 0x1FFFF, and so is a noise sum beyond it. A head is valid for a slot if it is enabled in `HEAD_EN` when the search starts, and it reported the slot complete and correct before the search started. The search of a slot starts when every enabled head has reported it (complete or invalid), or when `DEADLINE` cycles have passed since the first report of any head. A slot that no head has reported is not searched. A head that is late, disabled, or held in reset is left out of the sum, and the other heads go on.
+
+The head mask of a slot is its set of valid heads, and it is 0 if the slot's bank was not loaded when it entered use. A slot with head mask 0 is not searched. Its ring positions are released at once, and it produces only its slot-end report, with head mask 0 and the slot number last written to its bank.
 
 The unused shifts U of a block are those with no allocated cover. With N = the number of unused shifts and the noise sum Σ the exact sum of the 7N values of their pairs, each allocated pair with sum S is reported when
 
@@ -395,7 +404,7 @@ F17 is an unsigned floating-point value: bits 16:11 are an exponent x and bits 1
 Timing of a slot
 ----------------
 
-The search of one block takes ceil(168 / `LANES`) x 224 cycles of `clk`, plus one cycle for each write slot granted during it. With `LANES` = 8 that is 4,704 cycles, and eight blocks take 37,632 cycles plus write slots. Detection of a slot then takes about 600 cycles. The bench measures `slot_cycles`, from the acceptance of the last ingress element of a slot (over all heads) to its slot-end report, which bounds the plan's figure from above. It must stay within 71,400 cycles.
+The search of one block takes ceil(168 / `LANES`) x 224 cycles of `clk`, plus one cycle for each write slot granted during it. `LANES` is 5, and the plan derives the cost of a slot from it (Schedule and cycle counts). The bench measures `slot_cycles`, from the acceptance of the last ingress element of a slot (over all heads) to its slot-end report, which bounds the plan's figure from above. It must stay within 71,400 cycles.
 
 Resets
 ------
@@ -406,13 +415,13 @@ Resets
    * - reset
      - what it does
    * - `rst_n`
-     - Clears the top (registers, banks, counters, queues) and the core domain of every head. Each head's FIFO is cleared on both sides, and the heads discard elements until the next `ingN_first`. The command receiver discards up to the next `cmd_last`. `cmd_ready` and `rpt_valid` fall as soon as it asserts. `ingN_ready` falls as soon as it asserts, through the head's ingress-domain copy of the reset. A running BIST of the top or a head stops.
+     - Clears the top (registers, banks, counters, queues) and the core domain of every head. The heads take the top's synchronized reset, so all four leave reset in the same cycle. Each head's FIFO is cleared on both sides, and the heads discard elements until the next `ingN_first`. The command receiver discards up to the next `cmd_last`. `cmd_ready` and `rpt_valid` fall as soon as it asserts. `ingN_ready` falls as soon as it asserts, through the head's ingress-domain copy of the reset. A running BIST of the top or a head stops.
    * - `ingN_rst_n`
-     - Clears the ingress side of head N's FIFO and, through a synchronizer, its core side. `ingN_ready` falls as soon as it asserts. The head reports its interrupted slot invalid and discards elements up to the next `ingN_first`. The top and the other heads go on.
+     - Clears the ingress side of head N's FIFO and, through a synchronizer, its core side. `ingN_ready` falls as soon as it asserts. A slot whose element count is not yet complete is reported invalid, and one whose count is complete is still reported complete. The head then discards elements up to the next `ingN_first`. The top and the other heads go on.
    * - `trst_n`
-     - Returns the TAP to Test-Logic-Reset with IDCODE selected, and stops a running BIST.
+     - Returns the TAP to Test-Logic-Reset with IDCODE selected at the next `tck` edge. It stops every BIST engine, even with `tck` stopped.
 
-Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain. A port never accepts a transfer while the logic behind it is in reset: `ready` is low during reset and in the cycle in which the reset ends, and it is first high in the second cycle after release. The slot counter of a head restarts at 0 (bank 0) only on `rst_n`.
+Each reset is asserted asynchronously and released through a two-stage synchronizer of its own domain. A port never accepts a transfer while the logic behind it is in reset. Its `ready` is low within 10 ps of the assertion, at every clock edge during reset and at the first edge after release, and it rises a few cycles later once the synchronizer has released the logic. The slot counter of a head restarts at 0 (bank 0) only on `rst_n`.
 
 Order where requests meet
 -------------------------
@@ -423,15 +432,19 @@ Order where requests meet
    * - requests
      - outcome
    * - correlation write and lane reads on one macro
-     - The sequencer grants a write slot to all heads at once, at most once every 16 cycles, while any head requests one. In that cycle the lanes of every head pause and each head with a pending write makes it. The search takes one cycle more for each grant.
-   * - correlation write into a ring position whose symbol is not searched yet
-     - The write waits, so the correlator, the FIFO and then `ingN_ready` stall, until the slot that holds the position has been searched.
+     - The sequencer grants a write slot to all heads at once, once every 16 cycles for as long as any head requests one. In that cycle the lanes of every head pause and each head with a pending write makes it. The search takes one cycle more for each grant.
+   * - correlation write into a ring position held by a slot of the other bank
+     - The write waits, so the correlator, the FIFO and then `ingN_ready` stall, until the sequencer releases that slot.
+   * - release of a slot that the head is still receiving, flushing or writing
+     - The head discards the rest of the slot and does not report it.
    * - SLOT_CFG and a bank in use
      - rejected, `ERR_CFG` increments
+   * - slot n + 2 starts while its bank is in use by slot n
+     - The bank goes back into use as soon as detection of slot n ends, with no gap for a SLOT_CFG. Slot n + 2 is searched with the configuration still in the bank, which counts as loaded if it was loaded for slot n.
    * - readback and reports on the report stream
      - readback first at the next packet boundary
    * - READ_REG while a readback is pending
-     - `cmd_ready` held low until it is sent
+     - The READ_REG waits in the receiver's two-word input buffer until the readback has been sent, and `cmd_ready` falls after at most one more word.
    * - report queue full
      - report dropped, `RPT_DROP` increments
    * - two slots ready to search
@@ -439,9 +452,9 @@ Order where requests meet
    * - search of slot n + 2 and detection of slot n on one sum buffer
      - the search waits for detection to finish
    * - late head
-     - left out of the sum; its slot is released with the others, and it discards the rest of that slot
-   * - JTAG start of BIST while BIST runs
-     - ignored until the run ends
+     - Left out of the sum. A report that arrives while its slot is being searched is ignored. The slot is released with the others, and the head discards the rest of it.
+   * - JTAG start of BIST while any engine runs
+     - dropped
 
 Test access port
 ----------------
@@ -459,7 +472,7 @@ The TAP has a 4-bit instruction register, which captures 0b0001.
      - 32 bits, 0x15A70001
    * - MBIST_CTRL
      - 0x8
-     - 5 bits: engine mask, bits 3:0 heads 0 to 3, bit 4 the top. Update-DR with a non-zero mask starts those engines.
+     - 5 bits: engine mask, bits 3:0 heads 0 to 3, bit 4 the top. Update-DR stores the mask, which Capture-DR returns, and a non-zero mask starts those engines.
    * - MBIST_STATUS
      - 0x9
      - 11 bits, captured: bit 0 busy, bits 5:1 done per engine, bits 10:6 fail per engine
@@ -467,12 +480,16 @@ The TAP has a 4-bit instruction register, which captures 0b0001.
      - 0xF and every other code
      - 1 bit
 
-Each engine runs March C- on its macros at the speed of `clk`: w0 up; r0 w1 up; r1 w0 up; r0 w1 down; r1 w0 down; r0 up, with all-zero and all-one words. A head's engine tests its four macros in parallel, and the top's its three. While an engine runs, its macros are taken from the function, so BIST is meant for a detector that is idle. The done and fail bits of an engine clear when it is started and stay until the next start or reset.
+`tdo` is driven from a falling-edge flop and is 0 outside Shift-IR and Shift-DR.
+
+Each engine runs March C- on its macros at the speed of `clk` (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up) with all-zero and all-one words. A run takes 2,564 cycles from start to done. A head's engine tests its four macros in parallel, and the top's its three. While an engine runs, its macros are taken from the function, so BIST is meant for a detector that is idle.
+
+A head's engine counts as busy from its start until its done bit rises. Starting an engine clears its done and fail bits, and engines outside the mask keep theirs. `trst_n` clears the done bit of every engine and leaves the fail bits, so after a clean run stopped by `trst_n`, MBIST_STATUS reads 0. Otherwise the bits stay until the next start or core reset.
 
 Partition ports
 ---------------
 
-Every partition port except clocks and asynchronous resets is registered inside the partition next to its pin. Signals from the top reach all four heads through the same number of registers.
+Every functional partition port is registered inside the partition next to its pin. Clocks, asynchronous resets and the scan ports are not, and `test_mode` and `scan_en` drive the clock-gate test enables, the ingress clock mux and the reset synchronizer bypass directly. Signals from the top reach all four heads through the same number of registers.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +513,7 @@ Every partition port except clocks and asynchronous resets is registered inside 
    * - `cfg_valid`, `cfg_bank`, `cfg_addr`, `cfg_data`
      - in
      - 1, 1, 5, 32
-     - configuration write: address 0 block count, 1 and 2 hop words, 3 + 3b + k group word k of block b (payload words as in SLOT_CFG)
+     - configuration write: address 0 block count, 1 and 2 hop words, 3 + 3b + k group word k of block b (payload words as in SLOT_CFG). A block count outside 1 to 8, the reset value 0 included, frames slots as eight blocks.
    * - `seq_grant`
      - in
      - 1
@@ -508,7 +525,7 @@ Every partition port except clocks and asynchronous resets is registered inside 
    * - `sts_wr_req`
      - out
      - 1
-     - a correlation write is pending
+     - the head of the write queue can be written now, because its slot is live (started, and neither interrupted nor released) and no slot of the other bank holds its ring position
    * - `sts_start`, `sts_start_bank`
      - out
      - 1, 1
@@ -516,15 +533,15 @@ Every partition port except clocks and asynchronous resets is registered inside 
    * - `sts_done`, `sts_done_bank`, `sts_done_ok`
      - out
      - 1, 1, 1
-     - one-cycle pulse: a slot ended, complete (ok) or invalid
+     - one-cycle pulse: a slot ended, complete (ok) or invalid. A complete slot is reported once its last correlation words are in the macros, and a released slot is not reported.
    * - `nrg_valid`, `nrg_last`, `nrg_energy`, `nrg_offset`, `nrg_pair`, `nrg_blk`, `nrg_bank`
      - out
      - 1, 1, 17, 4, 7, 3, 1
-     - one result per (shift, cover) pair, pair = 7 x shift + cover, in increasing order; last on pair 83
+     - one result per (shift, cover) pair, pair = 7 x shift + cover, in increasing order. `nrg_last` is high only with `nrg_valid`, on pair 83.
    * - `bist_start`, `bist_abort`
      - in
      - 1, 1
-     - one-cycle pulses
+     - one-cycle pulses. A start while the engine runs is ignored. An abort stops the run, clears done and keeps fail.
    * - `bist_done`, `bist_fail`
      - out
      - 1, 1
@@ -533,6 +550,6 @@ Every partition port except clocks and asynchronous resets is registered inside 
 Correlation buffer
 ~~~~~~~~~~~~~~~~~~
 
-The head keeps 16 ring positions of symbols. Symbol s of the head's slot k is written to position (14k + s) mod 16. A position is held from its write until the sequencer releases the slot that wrote it (`seq_cmd_op` = 1, after the search of its last block, or at once for a slot that is not searched). A release of bank p frees the positions of the completed slot of parity p. A head that is still receiving that slot when it is released discards the rest of it and does not report it.
+The head keeps 16 ring positions of symbols. Symbol s of the head's slot k is written to position (14k + s) mod 16. A position is held from its write until the sequencer releases the slot that wrote it (`seq_cmd_op` = 1, after the search of its last block, or at once for a slot that is not searched). A release of bank p frees the positions of the completed slot of parity p. A write to a position still held by the same bank (an unreleased slot k - 2) goes ahead and overwrites it. Queued words of a released or interrupted slot are dropped without a grant.
 
-A search command for block b of bank p runs the lanes over the symbols of the head's completed slot of parity p, and produces 84 results on `nrg_*`. The sequencer sends the next command after the previous block's last result has reached the top.
+A search command for block b of bank p runs the lanes over the symbols of the head's completed slot of parity p, and produces 84 results on `nrg_*`. The sequencer sends the next command after the previous block's last result has reached the top, and it reaches the heads 6 cycles after head 0's `nrg_last`.

@@ -22,7 +22,7 @@ Levels
      - one
      - 15,000 instances of its own, three `sram_256x64`
 
-The lane count is the parameter `LANES` of `pucch_head` (5 to 12). It is set once from the first synthesis to bring the partition nearest 23,000 instances (see Sizes).
+The lane count is the parameter `LANES` of `pucch_head`, which accepts 5 to 12. We set it from the first synthesis to bring the partition nearest its planned size, which gives the smallest count, 5 (see Sizes).
 
 Data path arithmetic
 --------------------
@@ -42,7 +42,11 @@ The 12-point transform over n gives all 12 cyclic shifts α:
 
 with C[k] = round(256·cos(2πk/12)) and S[k] = round(256·sin(2πk/12)), so every twiddle is one of 0, ±128, ±222 and ±256. The transform can be computed in any order (a 4 x 3 prime-factor form needs no twiddles beyond the 3-point ones), since the sum is exact.
 
-Each antenna's 12 results of one (block, symbol) share one exponent e, the smallest value in 0..15 for which every component satisfies -512 ≤ Y >>> (8 + e) ≤ 511. The stored values are v[α] = Y[α] >>> (8 + e), 10-bit I and Q.
+Each antenna's 12 results of one (block, symbol) share one exponent e, the smallest value in 0..15 for which every component satisfies -512 ≤ Y >>> (8 + e) ≤ 511. The stored values are v[α] = Y[α] >>> (8 + e), 10-bit I and Q. With 16-bit inputs e is at most 11.
+
+Groups 30 and 31 give φ(n) = 1 for every n. SLOT_CFG rejects them, so they only reach the correlator from group words never written since power-up.
+
+The correlator takes one element every two cycles, one antenna per cycle, which keeps up with the ingress rate. Its pipeline moves only when an element enters, so a unit's words leave it about 50 cycles after the unit's last element while the stream runs. At the end of a slot the head feeds dummy elements to push the last units out.
 
 Correlation buffer
 ~~~~~~~~~~~~~~~~~~
@@ -79,7 +83,9 @@ For symbol l, with i = l >>> 1, the rotation phase in 1/256 of a turn is
    p = v·w  (complex, 18 bits)
    q = (p << e) >>> 7
 
-q is added to the pilot sum P for even symbols and to the data sum D for odd symbols. At the end of each antenna the lane adds Pi² + Pq² + Di² + Dq² to the energy E of the offset and clears P and D. Each unit keeps the largest E over its eight offsets, with its offset (the lowest offset on a tie). `nrg_out` merges the two halves of a pair in the same way (half 0 on a tie) and sends F17(E) with the offset. E stays below 2^55.
+q is exact for every e up to 13. It is added to the pilot sum P for even symbols and to the data sum D for odd symbols. At the end of each antenna the lane adds Pi² + Pq² + Di² + Dq² to the energy E of the offset and clears P and D. Each unit keeps the largest E over its eight offsets, with its offset (the lowest offset on a tie). `nrg_out` merges the two halves of a pair in the same way (half 0 on a tie) and sends F17(E) with the offset. E stays below 2^55.
+
+At 5 lanes a block has 34 rounds, and the last round holds units 165 to 167 only. Lanes 3 and 4 run through it with the others and their results are not used.
 
 Offset and cover ambiguity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,15 +95,36 @@ The 16 offset hypotheses span 1/4 of a turn per pair of symbols, which is wider 
 Sum and detection
 ~~~~~~~~~~~~~~~~~
 
-`nrg_sum` adds the exact values of the valid heads' F17 energies and stores the F17 of the sum in `sum_buf`, three sums to a word (pair k at word 28b + k div 3, bits 21(k mod 3) + 20 : 21(k mod 3), with the energy in the upper 17 bits and the offset in the lower 4). The detection rule and the report formats are in the interface note.
+`nrg_sum` adds the exact values of the valid heads' F17 energies and stores the F17 of the sum in `sum_buf`, three sums to a word (pair k at word 28b + k div 3, bits 21(k mod 3) + 20 : 21(k mod 3), with the energy in the upper 17 bits and the offset in the lower 4). A sum beyond the largest F17 value is stored as 0x1FFFF. The strongest head is found by comparing F17 codes, which order as their values do.
+
+Words 224 to 255 of each bank's sum buffer macro hold that bank's block table. Word 224 + 4b + k holds allocation word k of block b (k = 0 to 2), and word 224 + 4b + 3 its factor. The command receiver writes them as the SLOT_CFG arrives, which never meets a sum write or a detection read, because a bank is written only while it is not in use. The top's BIST overwrites these words, which is why starting it makes both banks free.
+
+Detection walks a slot block by block. It reads the block table, adds the 7N unused pairs into Σ exactly, and forms T = floor(F x Σ / 112N) with an eight-step shift-add multiply and a bit-serial divide of F x Σ / 16 by 7N. An allocated pair is reported when its F17 code is greater than F17(T). Because S is an F17 value and F17 truncates, this is equivalent to the rule 112 x N x S > F x Σ of the interface note, which also gives the report formats.
 
 Schedule and cycle counts
 -------------------------
 
-- One block costs ceil(168 / `LANES`) x 224 cycles, 4,704 at 8 lanes, plus one cycle per write slot.
-- A slot of eight blocks has 8 x 2 x 14 = 224 correlation addresses per head, so four heads need 896 write slots, at most one every 16 cycles. Under back-to-back unaligned ingress they can take one cycle in 16 of the search, so a block costs 4,704 x 16 / 15 = 5,018 cycles and eight blocks 40,150.
-- Detection reads 224 words twice and takes about 600 cycles.
-- The buffer wraps after two symbol periods, 71,400 cycles, which bounds `slot_cycles`.
+- One block costs ceil(168 / `LANES`) x 224 cycles plus one cycle per write slot. At 5 lanes that is 34 x 224 = 7,616 cycles, and eight blocks take 60,928.
+- From the command at a head's pins to its last result at the pins takes 7,645 cycles without pauses. The search's busy flag rises in the cycle after the command and falls in the cycle after the last result.
+- A slot of eight blocks has 8 x 2 x 14 = 224 correlation addresses per head, so four heads need 896 write slots, one every 16 cycles. Under back-to-back unaligned ingress they can take one cycle in 16 of the search, so eight blocks cost 60,928 x 16 / 15 = 64,990 cycles in the worst case.
+- Detection reads each pair it needs once, one per cycle, and spends about 50 more cycles per block on the table, the multiply, the divide and the pipeline, so a block takes at most about 140 cycles. The workload's eight-block slots take 873 to 894 cycles, and no slot takes more than about 1,100.
+- The buffer wraps after two symbol periods, 71,400 cycles, which bounds `slot_cycles`. The testbench's workload run measures 62,248.
+
+The channel registers between the top and the heads set these latencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cycles
+   * - command word accepted at `cmd_data` to the input register of each head
+     - 4
+   * - sequencer command to the input register of each head
+     - 3
+   * - head output pins to `nrg_sum` and the sequencer
+     - 3
+
+Every head gets each command, grant and configuration word in the same cycle.
 
 Clocking
 --------
@@ -124,6 +151,8 @@ Clocking
 
 The ingress clocks and `tck` are asynchronous to `clk`. In test mode a clock mux behind a wrapper clocks each head's ingress domain from `clk`, so shift has one scan clock. Crossings use two-stage synchronizers behind wrappers: Gray pointers of the ingress FIFO, the reset of each domain into the other, and the BIST start, abort, done and fail bits between `tck` and `clk`.
 
+Control flops take a synchronous reset from their domain's synchronizer. The port handshake flops are the exception, since they clear asynchronously so that `ready` falls as the reset asserts. Datapath and port-data flops have no reset. `test_mode` and `scan_en` are not registered, because they drive the clock-gate test enables, the ingress clock mux and the reset synchronizer bypass.
+
 Floorplan
 ---------
 
@@ -144,3 +173,115 @@ Supply enters only through bumps on M9. The landing pads are 20 um square in two
 - The partition owns M1 to M7: M1 and M2 follow-pins, M5 and M6 straps, and M7 straps that are its power pins. Over the macros the M5 and M6 straps are spaced to leave the lanes' read buses their tracks, and they reach the macros' M4 rails.
 - The limit is 3% per rail at 1.25 times the peak workload's power, so 2.4% at the workload's own power, which is what sign-off measures. The partition gets 0.6% from its M7 pins and the top 1.8% from the bumps to the partitions' pins and its own cells. A project script adds the top's drop at each partition to the partition's own map, for each of the four placements. The end partitions are the worst placements.
 - At about 160 mW for the peak workload, 19 x 2.8 mW of it in the macros at their Liberty power, the strip draws about 2.4 W/mm2, or about 20 mA per bump.
+
+Sizes
+-----
+
+The first synthesis gave 43,750 instances for `pucch_head` at `LANES` = 5 and 56,923 at `LANES` = 8, against the planned 23,000. With its function complete the partition is about 1.9 times its planned size. The top synthesizes to 15,347 cells, 2,773 of them flops.
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - `detect`
+     - 5,188
+   * - `nrg_sum`
+     - 3,913
+   * - `rpt_queue`
+     - 1,123
+   * - `sum_buf`
+     - 1,058
+   * - `cmd_rx`
+     - 944
+   * - `seq`
+     - 607
+   * - `mbist`
+     - 580
+   * - `top_regs`
+     - 480
+   * - `rpt_tx`
+     - 464
+   * - channel registers
+     - 422
+   * - `tap`
+     - 315
+   * - `cfg_store`
+     - 118
+   * - `bist_link`
+     - 107
+   * - `scan_compact`
+     - 16
+
+.. list-table:: Partition units at LANES = 5
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - `search`
+     - about 21,400
+   * - each `lane`
+     - about 2,570
+   * - each `lane_energy` (up to three lanes)
+     - 3,150 to 3,360
+   * - `lane_ctrl`
+     - 1,238
+   * - `nrg_out`
+     - 1,076
+   * - `corr`
+     - 2,579
+   * - `corr_scale`
+     - 2,479
+   * - `corr_dft3`
+     - 1,875
+   * - `cfg_bank`
+     - 2,130
+   * - `ing_fifo`
+     - 1,025
+   * - `mbist`
+     - 707
+   * - `corr_buf`
+     - 619
+   * - BIST muxes of the SRAM wrappers
+     - 4 x 223
+   * - `head_frame` and phase table
+     - 695
+   * - port registers and synchronizers
+     - 317
+
+The lane, `lane_energy`, `lane_ctrl` and `nrg_out` rows are parts of `search`. The partition's unit figures come from a quick synthesis against the typical Liberty, so they add up to less than the flow's 43,750.
+
+Verification
+------------
+
+The top-level testbench plays the case files that the model generates and checks every report word against them, in order. It computes the expected `ERR_PKT` and `ERR_CFG` counts with its own receiver model, written from the interface note rather than taken from the model. A run is selected with `+test`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it exercises
+   * - `workload`
+     - the peak workload with unaligned heads, and `slot_cycles`
+   * - `reset_core`
+     - `rst_n` inside a packet and a slot, just before a transfer edge
+   * - `reset_ing`
+     - `ing1_rst_n` inside a slot, just before a transfer edge
+   * - `reset_jtag`
+     - `trst_n` inside a scan, during BIST and during traffic
+   * - `backpressure`
+     - gaps on every stream and a random `rpt_ready`
+   * - `malformed`
+     - rejected SLOT_CFGs and every framing error, with the counters read back
+   * - `overflow`
+     - a full report queue, `RPT_DROP` and STATUS while full
+   * - `outage`
+     - head 2 absent, every search started by `DEADLINE`
+   * - `cfgchange`
+     - block counts 3, 8 and 1 with new groups and hops
+   * - `readback`
+     - reset values, unknown addresses, bank states and readback ahead of reports
+   * - `mbist`
+     - IDCODE, BYPASS, paused scans, full and partial BIST runs, then traffic
+   * - `random`
+     - random users and allocations with gaps on every stream
