@@ -74,7 +74,18 @@
     "seconds": 40,
     "instance": "dut.u_head0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ing",
+      "+test=reset_jtag",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=overflow",
+      "+test=outage",
+      "+test=cfgchange",
+      "+test=readback",
+      "+test=mbist",
+      "+test=random"
     ],
     "timescale": "1ns/1ps"
   },
