@@ -36,6 +36,38 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
+# CLOCK MUX
+# In func the mux passes ing_clk alone, but check_setup builds its clock network
+# without the case analysis and counts clk at every ingress register too. The mux
+# leg that clk reaches (through the tree, once there is one) is disabled in func.
+proc reaches_port {pin port depth} {
+    set net [get_nets -of_objects $pin]
+    set ports [get_ports -quiet -of_objects $net]
+    if {[llength $ports] && [get_full_name $ports] eq $port} {
+        return 1
+    }
+    if {$depth == 0} {
+        return 0
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"] {
+            if {[reaches_port $input $port [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+if {$mode eq "func"} {
+    set mux_out [get_pins -of_objects [get_nets ing_clk_mux] -filter "direction==output"]
+    set mux_cell [get_cells -of_objects $mux_out]
+    foreach mux_in [get_pins -of_objects $mux_cell -filter "direction==input"] {
+        if {[reaches_port $mux_in clk 40]} {
+            set_disable_timing -from [get_property $mux_in lib_pin_name] -to [get_property $mux_out lib_pin_name] $mux_cell
+        }
+    }
+}
+
 # PORT DRIVERS AND LOADS
 proc ports_except {ports patterns} {
     lmap port $ports {
@@ -86,10 +118,12 @@ if {$mode eq "func"} {
 # In func scan_en is held at 0, so no scan input ever captures. The kit's scan
 # flops keep an SI check without a condition, which would time each hop of a
 # chain in func, across clocks where a chain passes from one domain to another.
-# The netlist before scan replacement has no SI pins.
+# Those hops get the crossings' bound instead of a clock edge. The netlist before
+# scan replacement has no SI pins.
 set scan_inputs [get_pins -quiet */SI]
 if {$mode eq "func" && [llength $scan_inputs]} {
-    set_false_path -to $scan_inputs
+    set_max_delay 1000 -ignore_clock_latency -to $scan_inputs
+    set_false_path -hold -to $scan_inputs
 }
 
 # RESETS

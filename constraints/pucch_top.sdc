@@ -100,10 +100,12 @@ set_output_delay -clock tck -min 0 [get_ports tdo]
 # In func scan_en is held at 0, so no scan input ever captures. The kit's scan
 # flops keep an SI check without a condition, which would time each hop of a
 # chain in func, across clocks where a chain passes from one domain to another.
-# The netlist before scan replacement has no SI pins.
+# Those hops get the crossings' bound instead of a clock edge. The netlist before
+# scan replacement has no SI pins.
 set scan_inputs [get_pins -quiet */SI]
 if {$mode eq "func" && [llength $scan_inputs]} {
-    set_false_path -to $scan_inputs
+    set_max_delay 1000 -ignore_clock_latency -to $scan_inputs
+    set_false_path -hold -to $scan_inputs
 }
 
 # RESETS
@@ -114,6 +116,10 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
+# The core reset reaches the partitions from the top's synchronizer and is
+# synchronized again inside each of them, into the core and the ingress domain.
+set_max_delay $clk_period -ignore_clock_latency -to [get_pins u_head*/rst_n]
+set_false_path -hold -to [get_pins u_head*/rst_n]
 foreach head $heads {
     set_max_delay [expr {$mode eq "func" ? 2034.5 : $clk_period}] -ignore_clock_latency -from [get_ports ing${head}_rst_n]
     set_false_path -hold -from [get_ports ing${head}_rst_n]

@@ -82,7 +82,7 @@ foreach blockage [$block getBlockages] {
         lappend hard [$blockage getBBox]
     }
 }
-set sram_count [llength [lsearch -all -inline [lmap inst $macros {[[$inst getMaster] getName]}] fakeram*]]
+set sram_count [llength [lsearch -all -inline [lmap inst $macros {[$inst getMaster] getName}] fakeram*]]
 if {$sram_count > 0 && ([llength $hard] < $sram_count || $soft < 1)} {
     fail "keep-outs: [llength $hard] hard and $soft soft blockages for $sram_count macros"
 }
@@ -141,21 +141,45 @@ foreach bterm [$block getBTerms] {
 }
 
 # SCAN CHAINS
-# Follow each chain from its scan_in port through SI and QN to a scan_out port.
+# Follow each chain from its scan_in port through SI and QN to a scan_out port,
+# across the buffers and inverters that port buffering and repair put in.
+proc chain_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[chain_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend found [list port $bterm]
+        }
+    }
+    return $found
+}
+
 set chains 0
 set seen {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
     set net [$bterm getNet]
     set length 0
+    set ends {}
     while 1 {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                set next [$iterm getInst]
-            }
-        }
-        if {$next eq ""} break
+        set loads [chain_loads $net]
+        set flops [lsearch -all -inline -index 0 $loads flop]
+        set ends [lmap item [lsearch -all -inline -index 0 $loads port] {[lindex $item 1] getName}]
+        if {[llength $flops] != 1} break
+        set next [lindex $flops 0 1]
         if {[dict exists $seen [$next getName]]} {
             fail "flop [$next getName] is in two chains"
             break
@@ -165,7 +189,6 @@ foreach bterm [$block getBTerms] {
         set net [[$next findITerm QN] getNet]
     }
     if {$length == 0} continue
-    set ends [lmap port [$net getBTerms] {$port getName}]
     if {[llength [lsearch -all -inline $ends {scan_out*}]] != 1} {
         fail "chain from scan_in\[$index\] ends after $length flops on [join $ends ,], not on one scan_out port"
     }
@@ -175,7 +198,7 @@ foreach bterm [$block getBTerms] {
 if {$chains != $::env(SCAN_CHAINS)} {
     fail "$chains scan chains, expected $::env(SCAN_CHAINS)"
 }
-set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[[$inst getMaster] getName]}] SDF*]]
+set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDF*]]
 if {$scan_flops != [dict size $seen]} {
     fail "[expr {$scan_flops - [dict size $seen]}] scan flops are in no chain"
 }

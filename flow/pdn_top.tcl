@@ -9,15 +9,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The top's own cells get the partition's pattern up to M7. M8 and M9 carry
-# nothing but the mesh that joins every bump.
+# The top's own cells get the partition's pattern up to M7, with M7 straps at
+# half the partition's pitch so that each 9 um channel between partitions holds
+# a pair. M8 and M9 carry nothing but the mesh.
 lassign $::env(BUMP_STRAP) strap_offset strap_width strap_spacing strap_pitch
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_PITCH) -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_PITCH) -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(M7_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(TOP_M7_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
     -offset $strap_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \

@@ -24,9 +24,34 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 stitch_scan $::env(SCAN_CHAINS) $::env(SCAN_IN_FIRST) $::env(SCAN_OUT_FIRST) $reports/scan_chains.txt
 
 # REPAIR
+# A top port wired straight to a partition pin keeps no buffer of its own: the
+# partition buffers the pin, and the 2 um north margin has no rows for one.
 estimate_parasitics -placement
+set direct {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] eq "pucch_head"} {
+            lappend direct [get_nets [$net getName]]
+            break
+        }
+    }
+}
+if {[llength $direct]} {
+    set_dont_touch $direct
+}
+
+# Case analysis holds scan_en and test_mode in func, and the resizer leaves a
+# constant net alone, which left scan_en on 9,000 loads unbuffered. Both are
+# released while the ports are buffered and the nets repaired.
+set held [get_ports {scan_en test_mode}]
+unset_case_analysis $held
 buffer_ports
+if {[llength $direct]} {
+    unset_dont_touch $direct
+}
 repair_design
+set_case_analysis 0 $held
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 
 # DETAILED PLACEMENT

@@ -1,11 +1,10 @@
-# Chains are cut from the placed flops by location: the die is split west to east
-# into strips of equal flop count, and each chain climbs the west half of its strip
-# and comes down the east half, so both ends lie near the south edge.
-
-proc scan_port_x {name} {
+proc scan_port_position {name axis} {
     set block [ord::get_db_block]
     set box [[$block findBTerm $name] getBBox]
-    return [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$axis == 2} {
+        return [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc remove_dangling {net} {
@@ -30,8 +29,21 @@ proc remove_dangling {net} {
     }
 }
 
+# Chains are cut from the placed flops by location, across the edge that holds
+# the scan ports: into strips of equal flop count, each walked out along the first
+# half of its strip and back along the second, so both ends lie near the ports.
+# The partition's ports are on the south edge, the top's on the west end.
 proc stitch_scan {chains in_first out_first report_file} {
     set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set first_port [[$block findBTerm "scan_in\[$in_first\]"] getBBox]
+    if {[$first_port yMin] <= [$die yMin]} {
+        set across 2
+        set along 3
+    } else {
+        set across 3
+        set along 2
+    }
 
     # Falling-edge flops lead each chain, so no bit passes two flops in one cycle.
     set flops {}
@@ -47,25 +59,25 @@ proc stitch_scan {chains in_first out_first report_file} {
         error "stitch_scan: $count scan flops for $chains chains"
     }
 
-    # Chains in the west-to-east order of their scan_in pins.
+    # Chains in the order of their scan_in pins along that edge.
     set indices {}
     for {set i 0} {$i < $chains} {incr i} {
-        lappend indices [list $i [scan_port_x "scan_in\[[expr {$in_first + $i}]\]"]]
+        lappend indices [list $i [scan_port_position "scan_in\[[expr {$in_first + $i}]\]" $across]]
     }
     set indices [lmap item [lsort -integer -index 1 $indices] {lindex $item 0}]
 
-    set by_x [lsort -integer -index 2 $flops]
+    set sorted [lsort -integer -index $across $flops]
     set report [open $report_file w]
     set start 0
     foreach index $indices position [lsearch -all $indices *] {
         set end [expr {($position + 1) * $count / $chains}]
-        set strip [lrange $by_x $start [expr {$end - 1}]]
+        set strip [lrange $sorted $start [expr {$end - 1}]]
         set start $end
 
         set half [expr {[llength $strip] / 2}]
-        set up [lsort -integer -index 3 [lrange $strip 0 [expr {$half - 1}]]]
-        set down [lsort -integer -decreasing -index 3 [lrange $strip $half end]]
-        set chain [lmap flop [lsort -integer -index 1 [concat $up $down]] {lindex $flop 0}]
+        set out [lsort -integer -index $along [lrange $strip 0 [expr {$half - 1}]]]
+        set back [lsort -integer -decreasing -index $along [lrange $strip $half end]]
+        set chain [lmap flop [lsort -integer -index 1 [concat $out $back]] {lindex $flop 0}]
 
         set scan_in "scan_in\[[expr {$in_first + $index}]\]"
         set scan_out "scan_out\[[expr {$out_first + $index}]\]"

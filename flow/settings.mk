@@ -52,6 +52,7 @@ export TOP_REGION := 302.592 12.15 372.24 133.65
 export M5_PITCH        := 5.4
 export M6_PITCH        := 5.4
 export M7_PITCH        := 10.8
+export TOP_M7_PITCH    := 5.4
 export MACRO_M5_PITCH  := 2.7
 export MACRO_M5_STRAPS := 5
 export MACRO_PIN_CLEAR := 2.0

@@ -56,6 +56,12 @@ opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIE_HI) -locell {*}$::env(TIE_LO)
 insbuf -buf {*}$::env(BUF_CELL)
 
+# The partition's parameter is fixed by its own synthesis, and the netlist
+# readers take no parameter on an instance.
+foreach block $::env(BLOCKS) {
+    setparam -unset LANES t:$block
+}
+
 # REPORTS
 tee -o $out/reports/synth_check.txt check
 tee -o $out/reports/synth_stat.txt stat {*}$liberty
