@@ -70,7 +70,7 @@ def f17_encode(value):
         return value
     exponent = value.bit_length() - 11
     if exponent > 63:
-        raise ValueError("value beyond F17 range")
+        return 0x1FFFF
     return (exponent << 11) | (value >> exponent)
 
 
@@ -122,6 +122,8 @@ def slot_cfg_payload(config):
 
 def parse_slot_cfg(payload):
     """Decode a SLOT_CFG payload and return (config, reason), reason None if accepted."""
+    if not payload:
+        return None, "length"
     block_count = payload[0] & 0xF
     if not 1 <= block_count <= MAX_BLOCKS:
         return None, "block count"

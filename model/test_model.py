@@ -54,6 +54,7 @@ def test_f17():
                    <= model.f17_decode(model.f17_encode(b))) for a, b in zip(values, values[1:]))
     truncated = all(0 <= value - model.f17_decode(model.f17_encode(value)) < max(1, value >> 10) for value in values)
     check(monotone and truncated, "F17 codes ordered like their values, mantissa truncated")
+    check(model.f17_encode(1 << 80) == 0x1FFFF, "F17 saturates beyond exponent 63")
 
 # CORRELATOR
 
@@ -206,6 +207,8 @@ def test_receiver():
     full = model.SlotConfig(1, [1] * 14, [[2] * 14], [[0x40] * 12], [48])
     receiver.push_all(model.slot_cfg_packet(8, full))
     check(receiver.err_cfg == 2, "a block without an unused shift is rejected")
+    receiver.push_all(model.framed([0x03000002]))
+    check(receiver.err_cfg == 3 and receiver.err_pkt == 5, "SLOT_CFG of length 0 is rejected, not malformed")
 
     receiver.push_all(model.write_reg_packet(model.REG_ERR_PKT, 0) + model.read_reg_packet(model.REG_ERR_PKT)
                       + model.read_reg_packet(0x33) + model.read_reg_packet(model.REG_ID))
