@@ -17,10 +17,59 @@ sdc = ["constraints/pucch_head.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# Ingress comes from the demapper next to the pins, as at the top
+[[timing.port]]
+name = "ing_valid"
+modes = ["func"]
+against = "pin"
+input_ns = [0.0, 0.9]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "ing_first"
+modes = ["func"]
+against = "pin"
+input_ns = [0.0, 0.9]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "ing_data"
+modes = ["func"]
+against = "pin"
+input_ns = [0.0, 0.9]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "ing_ready"
+modes = ["func"]
+against = "pin"
+output_ns = [0.0, 0.9]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# The partition keeps 300 ps of the cycle at its other ports, the top the rest
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "ing_ready"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
