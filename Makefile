@@ -36,7 +36,7 @@ TOP_ENV  = FLOW_DIR=flow TOP=pucch_top OUT=$(TOP) SDC=constraints/pucch_top.sdc 
 # PARTITION
 synth-head: $(HEAD)/synth.v
 place-head: $(HEAD)/placed.odb $(HEAD)/placed.png
-abstract-head: $(HEAD)/pucch_head.lef $(HEAD)/pucch_head_ss.lib
+abstract-head: $(HEAD)/pucch_head.lef $(HEAD)/pucch_head_ss.lib $(HEAD)/pucch_head_tt.lib $(HEAD)/pucch_head_ff.lib
 
 $(HEAD)/synth.sha: $(HEAD_RTL) flow/synth.tcl flow/cell_report.py FORCE
 	@$(STAMP) LANES=$(LANES) $(call values,$(SYNTH_SETTINGS))
@@ -71,8 +71,8 @@ $(HEAD)/placed.png: $(HEAD)/placed.odb flow/image.tcl
 # Each view in a session of its own with only the slow corner loaded.
 $(HEAD)/pucch_head.lef: $(HEAD)/placed.odb flow/abstract.tcl
 	$(HEAD_ENV) $(OPENROAD) flow/abstract.tcl $(LOG)
-$(HEAD)/pucch_head_ss.lib: $(HEAD)/placed.odb flow/timing_model.tcl constraints/pucch_head.sdc
-	$(HEAD_ENV) BLOCK_VIEW=1 $(OPENROAD) flow/timing_model.tcl $(LOG)
+$(HEAD)/pucch_head_%.lib: $(HEAD)/placed.odb flow/timing_model.tcl constraints/pucch_head.sdc
+	$(HEAD_ENV) BLOCK_VIEW=1 MODEL_CORNER=$* $(OPENROAD) flow/timing_model.tcl $(LOG)
 
 # TOP
 synth-top: $(TOP)/synth.v

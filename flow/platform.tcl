@@ -12,9 +12,10 @@ proc read_views {} {
 }
 
 # Cell libraries first: the SDC takes its units (ps, fF) from the first one read.
-proc read_timing {} {
+# The flow times at SS; the partition's views are also written at TT and FF.
+proc read_timing {{corner SLOW}} {
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-    foreach lib $::env(SLOW_LIBS) {
+    foreach lib $::env(${corner}_LIBS) {
         read_liberty $lib
     }
     read_liberty $::env(SRAM_LIB)

@@ -10,13 +10,15 @@ export SRAM_LEF   := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export SRAM_LIB   := $(LIB_DIR)/fakeram_256x64.lib
 
 # The first flavour listed gives the flops and the clock buffers.
-slow_libs = $(foreach vt,$(1),\
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
-export SLOW_LIBS := $(call slow_libs,$(VT_LIST))
+corner_libs = $(foreach vt,$(1),\
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(2)_nldm_211120.lib.gz)
+export SLOW_LIBS    := $(call corner_libs,$(VT_LIST),SS)
+export TYPICAL_LIBS := $(call corner_libs,$(VT_LIST),TT)
+export FAST_LIBS    := $(call corner_libs,$(VT_LIST),FF)
 export FLOP_LIB  := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # SYNTHESIS

@@ -1,0 +1,15 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
+f01,77c7620,pucch_head,place,,,,,624,,,early netlist with the partition's ports; end taps in a 30% partial blockage fail check_placement; keep-out made soft
+h01,77c7620,pucch_head,synth,,,,,,8008.1,56923,LANES=8; 11110 flops; 10.2% SLVT
+h02,77c7620,pucch_head,synth,,,,,,6544.4,46074,LANES=5 taken; 9675 flops; 10.4% SLVT
+h03,77c7620,pucch_head,place,-0.159,-9.564,0.009,0.10,0,9820.3,,first placement of the real netlist; worst paths are scan hops across clocks; density 0.60 below the feasible 0.68
+h04,d67dfd2,pucch_head,place,-0.004,-0.007,0.009,0.10,0,9822.1,,SI checks out of func timing; density 0.70; worst path u_search.base_cover to u_rot_rom.near (22 levels)
+h05,d67dfd2,pucch_head,check,,,,,,,,check_floorplan fails on a pin moved west; check_design fails on a name matching nothing and on missing output delays; multiple-clock warning removed
+h06,d67dfd2,pucch_head,early,,,,,,,,signoff early: sdc and constrained fail (SI hops unbounded between clocks; no ingress and shift port entries); scan_en found unbuffered
+t01,d67dfd2,pucch_top,pdn,,,,,,,,PDN-0179 on M7 in the north margin; then on M6 without top M7
+t01,d67dfd2,pucch_top,place,,,,,272,,,DPL-0036: ingress port buffers find no rows above the partitions
+h07,449712e,pucch_head,place,-0.004,-0.007,0.009,0.10,0,9882.1,44253,scan_en and test_mode released for port buffering and repair; SI hops bounded in func; 1866 taps
+t02,449712e,pucch_top,synth,,,,,,2062.7,15545,top without partitions; 2765 flops; 17.1% SLVT
+t02,449712e,pucch_top,place,-0.155,-9.075,-0.101,0.10,0,71656.8,16047,stream ports 300 um from their logic: cmd_valid to u_cmd_rx.fifo_word -155 ps; rpt_ready to rpt_data_reg -29 ps; scan_in to u_head3 -32 ps
+h08,449712e,pucch_head,early,,,,,,,,signoff early PARTIAL with the port entries of h08_port_entries.rst; without them sdc fails on ingress load and shift budgets
+t03,449712e,pucch_top,early,,,,,,,,signoff early stops: no view of pucch_head in the configuration; then no TT view; models now written at all three corners
