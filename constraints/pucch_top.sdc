@@ -18,13 +18,14 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # ING0_CLK TO ING3_CLK
-# In shift each head's clock mux hands its ingress domain to clk.
-if {$mode eq "func"} {
-    foreach head $heads {
-        create_clock -name ing${head}_clk -period 2034.5 [get_ports ing${head}_clk]
-        set_clock_uncertainty -setup 60 [get_clocks ing${head}_clk]
-        set_clock_uncertainty -hold 10 [get_clocks ing${head}_clk]
-    }
+# In shift each head's clock mux hands its ingress domain to clk, but the
+# partitions' timing model still clocks the ingress pins from ing_clk, so the
+# ingress clocks stay at the scan period.
+set ing_period [dict get {func 2034.5 shift 10000} $mode]
+foreach head $heads {
+    create_clock -name ing${head}_clk -period $ing_period [get_ports ing${head}_clk]
+    set_clock_uncertainty -setup 60 [get_clocks ing${head}_clk]
+    set_clock_uncertainty -hold 10 [get_clocks ing${head}_clk]
 }
 
 # TCK
@@ -44,7 +45,9 @@ if {$mode eq "func"} {
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 4 [get_ports {ing*_ready}]
+if {$mode eq "func"} {
+    set_load 4 [get_ports {ing*_ready}]
+}
 
 # COMMAND AND REPORT STREAMS
 source /opt/signoff/sdc.tcl
@@ -72,17 +75,12 @@ set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
 
 # INGRESS STREAMS
 # Timed against the clock at the pin, as the radio heads launch and capture
-# against ingN_clk as it arrives. In shift the heads' ingress flops run on clk.
+# against ingN_clk as it arrives.
 foreach head $heads {
     set ingress_in [get_ports [list ing${head}_valid ing${head}_first ing${head}_data[*]]]
     set ingress_out [get_ports ing${head}_ready]
-    if {$mode eq "func"} {
-        set ingress_clock [list -clock ing${head}_clk]
-        set ingress_budget 900
-    } else {
-        set ingress_clock $core_clock
-        set ingress_budget 3000
-    }
+    set ingress_clock [list -clock ing${head}_clk]
+    set ingress_budget [dict get {func 900 shift 3000} $mode]
     set_input_delay {*}$ingress_clock -max $ingress_budget $ingress_in
     set_input_delay {*}$ingress_clock -min 0 $ingress_in
     set_output_delay {*}$ingress_clock -max $ingress_budget $ingress_out

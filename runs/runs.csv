@@ -12,4 +12,4 @@ h07,449712e,pucch_head,place,-0.004,-0.007,0.009,0.10,0,9882.1,44253,scan_en and
 t02,449712e,pucch_top,synth,,,,,,2062.7,15545,top without partitions; 2765 flops; 17.1% SLVT
 t02,449712e,pucch_top,place,-0.155,-9.075,-0.101,0.10,0,71656.8,16047,stream ports 300 um from their logic: cmd_valid to u_cmd_rx.fifo_word -155 ps; rpt_ready to rpt_data_reg -29 ps; scan_in to u_head3 -32 ps
 h08,449712e,pucch_head,early,,,,,,,,signoff early PARTIAL with the port entries of h08_port_entries.rst; without them sdc fails on ingress load and shift budgets
-t03,449712e,pucch_top,early,,,,,,,,signoff early stops: no view of pucch_head in the configuration; then no TT view; models now written at all three corners
+t03,97deee9,pucch_top,early,,,,,,,,signoff early stops without a pucch_head view and then without TT; with views: shift fails on ingress clocks and loads; PARTIAL after the SDC fix
