@@ -3,7 +3,7 @@ include flow/settings.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-head place-head abstract-head synth-top place-top ci-flow early bumps clean-head clean-top
+.PHONY: FORCE synth-head place-head abstract-head synth-top place-top ci-flow check-top early bumps clean-head clean-top
 
 HEAD := build/pucch_head
 TOP  := build/pucch_top
@@ -118,6 +118,14 @@ $(HEAD)/checks.ok: $(HEAD)/placed.odb flow/check_floorplan.tcl flow/check_design
 	$(CHECK_HEAD) $(OPENROAD) flow/check_floorplan.tcl $(LOG)
 	$(HEAD_ENV) CHECK_MODE=func $(OPENROAD) flow/check_design.tcl 2>&1 | tee $(@D)/logs/check_func.log
 	$(HEAD_ENV) CHECK_MODE=shift $(OPENROAD) flow/check_design.tcl 2>&1 | tee $(@D)/logs/check_shift.log
+	touch $@
+
+CHECK_TOP = CHECK_ODB=$(TOP)/placed.odb SCAN_CHAINS=4 UTIL_MIN=0.70 UTIL_MAX=0.85 SIGNAL_TOP=M7 SUPPLY_TOP=M9
+
+check-top: $(TOP)/checks.ok
+$(TOP)/checks.ok: $(TOP)/placed.odb flow/check_floorplan.tcl flow/check_bumps.tcl flow/pucch_top_bumps.toml
+	$(CHECK_TOP) $(OPENROAD) flow/check_floorplan.tcl $(LOG)
+	CHECK_ODB=$(TOP)/placed.odb BUMPS=flow/pucch_top_bumps.toml $(OPENROAD) flow/check_bumps.tcl 2>&1 | tee $(@D)/logs/check_bumps.log
 	touch $@
 
 early: $(HEAD)/placed.odb $(TOP)/synth.v

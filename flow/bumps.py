@@ -9,9 +9,8 @@ END_INSET = 12.5    # first and last column from the die ends
 POINTS_PER_STRAP = 5
 
 
-def strap_centres(net_offset, width, pitch, low, high):
+def strap_centres(centre, pitch, low, high):
     # M9 straps of one rail, whose centres lie inside [low, high].
-    centre = net_offset + width / 2
     first = int((low - centre) // pitch)
     centres = []
     for k in range(first, first + int((high - low) / pitch) + 3):
@@ -26,7 +25,8 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--strap", nargs=4, type=float, required=True,
                         metavar=("OFFSET", "WIDTH", "SPACING", "PITCH"),
-                        help="the M9 pattern: VDD strap at OFFSET, VSS one WIDTH + SPACING later")
+                        help="the M9 pattern as pdngen takes it: the first VDD strap centred at OFFSET, "
+                             "each VSS strap WIDTH + SPACING further east")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -48,7 +48,7 @@ def main():
         while x <= width - END_INSET + 1e-6:
             net = ("VDD", "VSS")[(index + row) % 2]
             pads.append((net, x, y))
-            for strap in strap_centres(rails[net], strap_width, pitch, x - PAD / 2, x + PAD / 2):
+            for strap in strap_centres(rails[net], pitch, x - PAD / 2, x + PAD / 2):
                 for step in range(POINTS_PER_STRAP):
                     point_y = y - PAD / 2 + PAD * (step + 0.5) / POINTS_PER_STRAP
                     sources[net].append((strap, round(point_y, 4)))

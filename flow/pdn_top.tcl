@@ -19,10 +19,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_PITCH) -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_PITCH) -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch $::env(TOP_M7_PITCH) -offset 2.0
+# The bump map in flow/pucch_top_bumps.toml assumes this M9 pattern: VDD first,
+# centred on the offset.
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-    -offset $strap_offset -extend_to_boundary
+    -offset $strap_offset -starts_with POWER -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-    -offset $strap_offset -extend_to_boundary
+    -offset $strap_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

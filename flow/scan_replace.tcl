@@ -14,6 +14,33 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_en [$block findNet scan_en]
 
+# True when a scan_in port or a partition's scan_out pin drives the net within
+# a few gates.
+proc from_scan_path {net depth} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_in* [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "pucch_head"} {
+            if {[string match scan_out* [[$iterm getMTerm] getName]]} {
+                return 1
+            }
+            continue
+        }
+        if {$depth == 0 || [[$inst getMaster] isSequential]} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL" && [from_scan_path [$input getNet] [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # SWAP
 # ASAP7 has no scan flop with an asynchronous reset, so the synchronizers and the
 # port handshake flops (DFFASRHQN) keep their cells and stay out of the chains.
@@ -36,6 +63,12 @@ foreach inst [$block getInsts] {
     }]
     if {$clocks ne "clk"} {
         lappend kept "$name $master clocked by [join $clocks ,]"
+        continue
+    }
+    # The top's pipeline stages on the partitions' scan inputs and outputs are
+    # links of the partitions' chains, so they must keep shifting from D.
+    if {[from_scan_path [[$inst findITerm D] getNet] 4]} {
+        lappend kept "$name $master on the partitions' scan path"
         continue
     }
     lappend candidates [list $inst SDF${edge}x${drive}_ASAP7_75t_$flavour]
