@@ -15,4 +15,4 @@ h08,449712e,pucch_head,early,,,,,,,,signoff early PARTIAL with the port entries 
 t03,97deee9,pucch_top,early,,,,,,,,signoff early stops without a pucch_head view and then without TT; with views: shift fails on ingress clocks and loads; PARTIAL after the SDC fix
 b01,6f6cfa6,pucch_top,pdn,,,,,,,,bump sources off the M9 straps; pdngen centres straps on the offset and started with VSS; check_bumps added
 t04,6f6cfa6,pucch_top,place,-0.036,-0.189,-0.101,0.10,0,71735.2,,RTL with stream and scan pipeline registers; pipeline stages wrongly stitched into the top's chains; check_floorplan fails
-t04,6f6cfa6,pucch_top,place,0.001,0.000,-0.101,0.10,0,71735.0,16443,scan pipeline kept out of the swap; chains 698 and 699 flops; hold on ingN_ready from the pre-tree model
+t04,92ee162,pucch_top,place,0.001,0.000,-0.101,0.10,0,71735.0,16443,scan pipeline kept out of the swap; chains 698 and 699 flops; hold on ingN_ready from the pre-tree model
