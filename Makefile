@@ -114,7 +114,9 @@ $(TOP)/placed.png: $(TOP)/placed.odb flow/image.tcl
 CHECK_HEAD = CHECK_ODB=$(HEAD)/placed.odb SCAN_CHAINS=8 UTIL_MIN=0.50 UTIL_MAX=0.68 SIGNAL_TOP=M6 SUPPLY_TOP=M7
 
 ci-flow: $(HEAD)/checks.ok
-$(HEAD)/checks.ok: $(HEAD)/placed.odb flow/check_floorplan.tcl flow/check_design.tcl
+$(HEAD)/checks.sha: $(HEAD)/placed.odb flow/check_floorplan.tcl flow/check_design.tcl flow/platform.tcl constraints/pucch_head.sdc FORCE
+	@$(STAMP) $(CHECK_HEAD)
+$(HEAD)/checks.ok: $(HEAD)/checks.sha
 	$(CHECK_HEAD) $(OPENROAD) flow/check_floorplan.tcl $(LOG)
 	$(HEAD_ENV) CHECK_MODE=func $(OPENROAD) flow/check_design.tcl 2>&1 | tee $(@D)/logs/check_func.log
 	$(HEAD_ENV) CHECK_MODE=shift $(OPENROAD) flow/check_design.tcl 2>&1 | tee $(@D)/logs/check_shift.log
@@ -123,7 +125,9 @@ $(HEAD)/checks.ok: $(HEAD)/placed.odb flow/check_floorplan.tcl flow/check_design
 CHECK_TOP = CHECK_ODB=$(TOP)/placed.odb SCAN_CHAINS=4 UTIL_MIN=0.70 UTIL_MAX=0.85 SIGNAL_TOP=M7 SUPPLY_TOP=M9
 
 check-top: $(TOP)/checks.ok
-$(TOP)/checks.ok: $(TOP)/placed.odb flow/check_floorplan.tcl flow/check_bumps.tcl flow/pucch_top_bumps.toml
+$(TOP)/checks.sha: $(TOP)/placed.odb flow/check_floorplan.tcl flow/check_bumps.tcl flow/pucch_top_bumps.toml FORCE
+	@$(STAMP) $(CHECK_TOP)
+$(TOP)/checks.ok: $(TOP)/checks.sha
 	$(CHECK_TOP) $(OPENROAD) flow/check_floorplan.tcl $(LOG)
 	CHECK_ODB=$(TOP)/placed.odb BUMPS=flow/pucch_top_bumps.toml $(OPENROAD) flow/check_bumps.tcl 2>&1 | tee $(@D)/logs/check_bumps.log
 	touch $@
