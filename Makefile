@@ -145,3 +145,26 @@ clean-head:
 	rm -rf $(HEAD)
 clean-top:
 	rm -rf $(TOP)
+
+# TESTS
+# Bench and mutants of both levels side by side, then the partition through
+# placement with its checks and the early runs. This is the test command of CI.
+.PHONY: ci function-top function-head cases picture
+ci: function-top function-head ci-flow early
+
+function-top:
+	signoff run signoff/pucch_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/pucch_top.function
+
+function-head:
+	signoff run signoff/pucch_head.toml --only lock,design,bench,mutants -j 6 --out build/signoff/pucch_head.function
+
+# Test cases and expected reports from the model
+cases:
+	python3 model/test_model.py
+	python3 model/make_cases.py
+
+# The README's picture, from the placed partition
+picture: doc/img/pucch_head_placed.png
+doc/img/pucch_head_placed.png: $(HEAD)/placed.png
+	mkdir -p $(@D)
+	convert $< -resize 480x -colors 32 -strip $@
