@@ -139,7 +139,7 @@ set_false_path -hold -from [get_ports ing_rst_n]
 if {$mode eq "func"} {
     set first_stages [get_pins *.meta*_reg/D]
 
-    # Gray pointers of the ingress FIFO and the reset copies meet their synchronizers.
+    # Gray pointers of the ingress FIFO meet their synchronizers in both directions.
     # A bound of one core period keeps the pointer bits' skew below one period of
     # either clock.
     set_max_delay 1000 -ignore_clock_latency -from [get_clocks ing_clk] -to $first_stages

@@ -96,10 +96,9 @@ set_output_delay -clock tck -min 0 [get_ports tdo]
 
 # SCAN CHAINS
 # In func scan_en is held at 0, so no scan input ever captures. The kit's scan
-# flops keep an SI check without a condition, which would time each hop of a
-# chain in func, across clocks where a chain passes from one domain to another.
-# Those hops get the crossings' bound instead of a clock edge. The netlist before
-# scan replacement has no SI pins.
+# flops keep an SI check without a condition, so the hops get the partitions'
+# func bound instead of a clock edge. The netlist before scan replacement has no
+# SI pins.
 set scan_inputs [get_pins -quiet */SI]
 if {$mode eq "func" && [llength $scan_inputs]} {
     set_max_delay 1000 -ignore_clock_latency -to $scan_inputs

@@ -8,11 +8,11 @@ h05,d67dfd2,pucch_head,check,,,,,,,,check_floorplan fails on a pin moved west; c
 h06,d67dfd2,pucch_head,early,,,,,,,,signoff early: sdc and constrained fail (SI hops unbounded between clocks; no ingress and shift port entries); scan_en found unbuffered
 t01,d67dfd2,pucch_top,pdn,,,,,,,,PDN-0179 on M7 in the north margin; then on M6 without top M7
 t01,d67dfd2,pucch_top,place,,,,,272,,,DPL-0036: ingress port buffers find no rows above the partitions
-h07,449712e,pucch_head,place,-0.004,-0.007,0.009,0.10,0,9882.1,44253,scan_en and test_mode released for port buffering and repair; SI hops bounded in func; 1866 taps
+h07,449712e,pucch_head,place,-0.004,-0.007,0.009,0.10,0,9882.1,44249,scan_en and test_mode released for port buffering and repair; SI hops bounded in func; 5.9% SLVT
 t02,449712e,pucch_top,synth,,,,,,2062.7,15545,top without partitions; 2765 flops; 17.1% SLVT
 t02,449712e,pucch_top,place,-0.155,-9.075,-0.101,0.10,0,71656.8,16047,stream ports 300 um from their logic: cmd_valid to u_cmd_rx.fifo_word -155 ps; rpt_ready to rpt_data_reg -29 ps; scan_in to u_head3 -32 ps
 h08,449712e,pucch_head,early,,,,,,,,signoff early PARTIAL with the port entries of h08_port_entries.rst; without them sdc fails on ingress load and shift budgets
 t03,97deee9,pucch_top,early,,,,,,,,signoff early stops without a pucch_head view and then without TT; with views: shift fails on ingress clocks and loads; PARTIAL after the SDC fix
 b01,6f6cfa6,pucch_top,pdn,,,,,,,,bump sources off the M9 straps; pdngen centres straps on the offset and started with VSS; check_bumps added
 t04,6f6cfa6,pucch_top,place,-0.036,-0.189,-0.101,0.10,0,71735.2,,RTL with stream and scan pipeline registers; pipeline stages wrongly stitched into the top's chains; check_floorplan fails
-t04,92ee162,pucch_top,place,0.001,0.000,-0.101,0.10,0,71735.0,16443,scan pipeline kept out of the swap; chains 698 and 699 flops; hold on ingN_ready from the pre-tree model
+t04,92ee162,pucch_top,place,0.001,0.000,-0.101,0.10,0,71735.0,16436,scan pipeline kept out of the swap; chains 698 and 699 flops; hold on ingN_ready from the pre-tree model; 11.7% SLVT
