@@ -41,9 +41,9 @@ if {[llength $direct]} {
     set_dont_touch $direct
 }
 
-# Case analysis holds scan_en and test_mode in func, and the resizer leaves a
-# constant net alone, which left scan_en on 9,000 loads unbuffered. Both are
-# released while the ports are buffered and the nets repaired.
+# Release scan_en and test_mode from case analysis while the ports are buffered
+# and the nets repaired. The resizer leaves a constant net alone, so scan_en would
+# otherwise keep its 9,000 loads on one unbuffered net.
 set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 buffer_ports
