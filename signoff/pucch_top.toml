@@ -1,4 +1,4 @@
-include = "signoff/pucch_top.limits.toml"
+include = ["signoff/pucch_top.limits.toml", "flow/pucch_top_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -16,6 +16,13 @@ sdc = ["constraints/pucch_top.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Views of the hardened partition, written from its layout one corner a session
+[[macro]]
+name = "pucch_head"
+lef = "build/pucch_head/pucch_head.lef"
+gds = "build/pucch_head/final.gds"
+lib = { slow = "build/pucch_head/pucch_head_ss.lib", typical = "build/pucch_head/pucch_head_tt.lib", fast = "build/pucch_head/pucch_head_ff.lib" }
 
 # Scan chains are stitched after placement, so in the RTL the scan outputs are
 # tied low and scan_en reaches only the clock gates' test enables
