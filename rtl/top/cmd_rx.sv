@@ -57,26 +57,36 @@ module cmd_rx (
     CFG_DATA
   } state_t;
 
-  // INPUT BUFFER
-  // cmd_ready is a flop, so two entries are needed to take a word in every cycle.
-  // Entry 0 is always the oldest, which keeps a pointer mux out of the decode.
-  logic [1:0][32:0] fifo_word;
-  logic [1:0]       fifo_valid;
-  logic [1:0]       kept;
-  logic [1:0]       fifo_valid_next;
-  logic             push;
-  logic             take;
+  // PORT CAPTURE
+  // Placed with cmd_ready at the pins. The valid flag needs no reset because
+  // cmd_ready is low throughout reset.
+  logic        cmd_capture_valid;
+  logic        cmd_capture_last;
+  logic [31:0] cmd_capture_data;
 
-  assign push = cmd_valid && cmd_ready;
-  assign kept = take ? {1'b0, fifo_valid[1]} : fifo_valid;
-  assign fifo_valid_next = {kept[1] || (kept[0] && push), kept[0] || push};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      cmd_ready <= 1'b0;
-    else
-      cmd_ready <= !fifo_valid_next[1];
+  always_ff @(posedge clk) begin
+    cmd_capture_valid <= cmd_valid && cmd_ready;
+    cmd_capture_last  <= cmd_last;
+    cmd_capture_data  <= cmd_data;
   end
+
+  // INPUT BUFFER
+  // Entry 0 is always the oldest, which keeps a pointer mux out of the decode.
+  localparam int DEPTH = 3;
+
+  logic [DEPTH-1:0][32:0] fifo_word;
+  logic [DEPTH-1:0]       fifo_valid;
+  logic [DEPTH-1:0]       kept;
+  logic [DEPTH-1:0]       landing;
+  logic [DEPTH-1:0]       fifo_valid_next;
+  logic [2:0]             committed;
+  logic                   push;
+  logic                   take;
+
+  assign push            = cmd_capture_valid;
+  assign kept            = take ? fifo_valid >> 1 : fifo_valid;
+  assign landing         = ~kept & {kept[DEPTH-2:0], 1'b1};
+  assign fifo_valid_next = kept | (landing & {DEPTH{push}});
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -86,12 +96,32 @@ module cmd_rx (
   end
 
   always_ff @(posedge clk) begin
-    if (take && fifo_valid[1])
-      fifo_word[0] <= fifo_word[1];
-    else if (!kept[0] && push)
-      fifo_word[0] <= {cmd_last, cmd_data};
-    if (kept[0] && push)
-      fifo_word[1] <= {cmd_last, cmd_data};
+    for (int k = 0; k < DEPTH - 1; k++) begin
+      if (push && landing[k])
+        fifo_word[k] <= {cmd_capture_last, cmd_capture_data};
+      else if (take)
+        fifo_word[k] <= fifo_word[k + 1];
+    end
+    if (push && landing[DEPTH-1])
+      fifo_word[DEPTH-1] <= {cmd_capture_last, cmd_capture_data};
+  end
+
+  // READY
+  // A word accepted at the next edge reaches the buffer one edge later, after the
+  // word in the capture stage and one that may be accepted at this edge. Both are
+  // counted here rather than pushed through the buffer logic first, so no path
+  // runs from the capture stage to the buffer and back in one cycle.
+  always_comb begin
+    committed = 3'(cmd_capture_valid) + 3'(cmd_ready);
+    for (int k = 0; k < DEPTH; k++)
+      committed = committed + 3'(kept[k]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cmd_ready <= 1'b0;
+    else
+      cmd_ready <= committed < 3'(DEPTH);
   end
 
   // PARSER STATE

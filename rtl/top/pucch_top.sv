@@ -77,6 +77,15 @@ module pucch_top (
     .rst_n_out (tap_rst_n)
   );
 
+  // SCAN INPUT STAGE
+  // Placed at the scan pins on the west end and kept out of the chains, so every
+  // chain is one flop longer as seen from the ports.
+  logic [7:0] scan_pipe_in;
+
+  always_ff @(posedge clk) begin
+    scan_pipe_in <= scan_in[7:0];
+  end
+
   // SOUTH CHANNEL
   // Two shared stages, then each head's input register, so every head sees a
   // command in the same cycle.
@@ -158,7 +167,7 @@ module pucch_top (
     .ing_data       (ing0_data),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
+    .scan_in        (scan_pipe_in),
     .scan_out       (head_scan_out[0]),
     .cfg_valid      (south_cfg_valid[1]),
     .cfg_bank       (south_cfg_bank[1]),
@@ -199,7 +208,7 @@ module pucch_top (
     .ing_data       (ing1_data),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
+    .scan_in        (scan_pipe_in),
     .scan_out       (head_scan_out[1]),
     .cfg_valid      (south_cfg_valid[1]),
     .cfg_bank       (south_cfg_bank[1]),
@@ -240,7 +249,7 @@ module pucch_top (
     .ing_data       (ing2_data),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
+    .scan_in        (scan_pipe_in),
     .scan_out       (head_scan_out[2]),
     .cfg_valid      (south_cfg_valid[1]),
     .cfg_bank       (south_cfg_bank[1]),
@@ -281,7 +290,7 @@ module pucch_top (
     .ing_data       (ing3_data),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:0]),
+    .scan_in        (scan_pipe_in),
     .scan_out       (head_scan_out[3]),
     .cfg_valid      (south_cfg_valid[1]),
     .cfg_bank       (south_cfg_bank[1]),
@@ -676,10 +685,20 @@ module pucch_top (
     .rdata  (mbist_rdata)
   );
 
-  // SCAN
+  // SCAN OUTPUT STAGE
+  // Kept out of the chains like the input stage.
+  logic [19:0] scan_compacted;
+  logic [15:0] scan_pipe_out;
+
   scan_compact u_scan_compact (
     .head_scan_out (head_scan_out),
-    .scan_out      (scan_out)
+    .scan_out      (scan_compacted)
   );
+
+  always_ff @(posedge clk) begin
+    scan_pipe_out <= scan_compacted[15:0];
+  end
+
+  assign scan_out = {scan_compacted[19:16], scan_pipe_out};
 
 endmodule

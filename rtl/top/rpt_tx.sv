@@ -21,15 +21,23 @@ module rpt_tx (
   logic        rb_second;
   logic [7:0]  rb_addr_held;
   logic [31:0] rb_value_held;
-  logic        load;
   logic        send_rb_first;
   logic        send_rb_second;
   logic        send_queue;
 
-  assign load           = !rpt_valid || rpt_ready;
-  assign send_rb_second = load && rb_second;
-  assign send_rb_first  = load && !rb_second && rb_pending;
-  assign send_queue     = load && !rb_second && !rb_pending && queue_valid;
+  logic        offer_valid;
+  logic        offer_last;
+  logic [63:0] offer_data;
+
+  logic        rpt_skid_ready;    // rpt_ready as the transmitter sees it
+  logic        rpt_skid_valid;
+  logic        rpt_skid_last;
+  logic [63:0] rpt_skid_data;
+
+  // SELECTION
+  assign send_rb_second = rpt_skid_ready && rb_second;
+  assign send_rb_first  = rpt_skid_ready && !rb_second && rb_pending;
+  assign send_queue     = rpt_skid_ready && !rb_second && !rb_pending && queue_valid;
   assign queue_pop      = send_queue;
 
   // READBACK
@@ -56,24 +64,64 @@ module rpt_tx (
     end
   end
 
-  // OUTPUT REGISTER
+  // OFFERED WORD
+  // The offer does not depend on rpt_skid_ready, so no path runs from the port
+  // stage to the transmitter and back in one cycle.
+  assign offer_valid = rb_second || rb_pending || queue_valid;
+  assign offer_last  = rb_second || !rb_pending;
+
+  always_comb begin
+    if (rb_second)
+      offer_data = {32'd0, rb_value_held};
+    else if (rb_pending)
+      offer_data = {4'h3, 52'd0, rb_addr_held};
+    else
+      offer_data = queue_word;
+  end
+
+  // PORT STAGE
+  // The output and skid registers and rpt_skid_ready sit at the pins, and
+  // rpt_ready goes no further. rpt_skid_ready rises after an edge at which
+  // rpt_ready was high or which left the output register empty, so the skid
+  // register only catches a word sent in the cycle in which rpt_ready fell.
+  logic send;
+  logic advance;
+  logic output_valid_next;
+  logic skid_valid_next;
+
+  assign send              = rpt_skid_ready && offer_valid;
+  assign advance           = rpt_ready || !rpt_valid;
+  assign output_valid_next = advance ? rpt_skid_valid || send : 1'b1;
+  assign skid_valid_next   = !advance && (rpt_skid_valid || send);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       rpt_valid <= 1'b0;
-    else if (load)
-      rpt_valid <= send_rb_first || send_rb_second || send_queue;
+    else
+      rpt_valid <= output_valid_next;
   end
 
   always_ff @(posedge clk) begin
-    if (send_rb_first) begin
-      rpt_data <= {4'h3, 52'd0, rb_addr_held};
-      rpt_last <= 1'b0;
-    end else if (send_rb_second) begin
-      rpt_data <= {32'd0, rb_value_held};
-      rpt_last <= 1'b1;
-    end else if (send_queue) begin
-      rpt_data <= queue_word;
-      rpt_last <= 1'b1;
+    if (advance) begin
+      rpt_last <= rpt_skid_valid ? rpt_skid_last : offer_last;
+      rpt_data <= rpt_skid_valid ? rpt_skid_data : offer_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpt_skid_valid <= 1'b0;
+      rpt_skid_ready <= 1'b0;
+    end else begin
+      rpt_skid_valid <= skid_valid_next;
+      rpt_skid_ready <= rpt_ready || !output_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rpt_skid_valid) begin
+      rpt_skid_last <= offer_last;
+      rpt_skid_data <= offer_data;
     end
   end
 
