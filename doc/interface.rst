@@ -384,7 +384,7 @@ Report packets:
 
 Other bits are 0. `rpt_last` is high on the last word of every packet. A packet is sent whole. At a packet boundary a pending readback goes first, then the report queue in order. Detection reports of a slot come in order of block, then shift, then cover, followed by its slot-end report. The readback value is sampled when the receiver executes the READ_REG, and only one readback is pending at a time.
 
-The report queue holds 256 words and the transmitter's output register one more, so 257 words are held while `rpt_ready` is low. When the queue is full, a new detection or slot-end report is dropped and `RPT_DROP` increments. With `rpt_ready` high the queue drains at 2 words every 3 cycles.
+The report queue holds 256 words, and the port's output and skid registers two more, so up to 258 words are held while `rpt_ready` is low (the skid register fills only when `rpt_ready` falls in a cycle in which a word was sent). When the queue is full, a new detection or slot-end report is dropped and `RPT_DROP` increments. With `rpt_ready` high the queue drains at 2 words every 3 cycles.
 
 Detection
 ---------
@@ -444,7 +444,7 @@ Order where requests meet
    * - readback and reports on the report stream
      - readback first at the next packet boundary
    * - READ_REG while a readback is pending
-     - The READ_REG waits in the receiver's two-word input buffer until the readback has been sent, and `cmd_ready` falls after at most one more word.
+     - The READ_REG waits in the receiver's three-word input buffer until the readback has been sent, and `cmd_ready` falls after at most two more words. Up to two reports already in the port's registers can leave ahead of the readback.
    * - report queue full
      - report dropped, `RPT_DROP` increments
    * - two slots ready to search

@@ -118,13 +118,15 @@ The channel registers between the top and the heads set these latencies:
    * - path
      - cycles
    * - command word accepted at `cmd_data` to the input register of each head
-     - 4
+     - 5
+   * - READ_REG accepted to the first readback word on `rpt_valid`, stream idle
+     - 3
    * - sequencer command to the input register of each head
      - 3
    * - head output pins to `nrg_sum` and the sequencer
      - 3
 
-Every head gets each command, grant and configuration word in the same cycle.
+Every head gets each command, grant and configuration word in the same cycle. The command and report pins are at the east end, about 300 um from their logic, so the command word, `cmd_ready`, the report word and `rpt_ready` each have a register at the pins that does nothing else (a capture stage on the command side and a skid buffer on the report side). The scan broadcast to the heads and the compacted scan outputs pass one register stage at the west end, which the flow keeps out of the scan chains.
 
 Clocking
 --------
