@@ -6,7 +6,7 @@ The design is a strip in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): four identical ha
 
 ![placed partition](doc/img/pucch_head_placed.png)
 
-The placed partition `pucch_head` (run h07): the four SRAMs in two stacks against the west and east edges with their pins facing the lanes, ingress pins in the middle of the north edge, the interface pins on the south edge, M5/M6 straps and the M7 power pins.
+The placed partition `pucch_head` (run h07): the four SRAMs in two stacks against the west and east edges with their pins facing the lanes, ingress pins in the middle of the north edge and the interface pins on the south edge.
 
 ## Status
 
@@ -14,10 +14,10 @@ The design is not signed off. Both levels are synthesized at full size and place
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| testbench, 12 runs | BENCH PASS | pass (`make function-top`, `make function-head`) | build/signoff/pucch_top.function, 2646170 |
-| throughput, `slot_cycles` | at most 71,400 | 62,248 | build/signoff/pucch_top.function, 2646170 |
-| mutants caught | 26 of 30 and 14 of 20 | top 26 and 19, partition 27 and 19 | build/s/top, build/s/head, 23f1720 |
-| line and branch coverage | 90% | pass at the top (the partition not yet run) | lead/top-cov, 2646170 |
+| testbench, 12 runs | BENCH PASS | pass at both levels | c01, 8dd7ef5 |
+| throughput, `slot_cycles` | at most 71,400 | 62,248 | c01, 8dd7ef5 |
+| mutants caught | 26 of 30 and 14 of 20 | top 26 and 20, partition 27 and 19 | c01, 8dd7ef5 |
+| line and branch coverage | 90% | passes at the top in a trial run (not yet in CI, not yet run at the partition) | 2646170 |
 | partition size | about 23,000 instances | 43,750 at `LANES` = 5 (56,923 at 8) | h02, 449712e |
 | top size (own cells) | about 15,000 instances | 15,896 | t05, 2646170 |
 | partition placed WNS at SS | about -50 ps or better | -4 ps (TNS -7 ps), utilization 59.3% | h07, 449712e |
@@ -34,9 +34,9 @@ The figures come from the runs recorded in `runs/` (table `runs/runs.csv`).
 
 - The partition is 1.9 times its planned size with its function complete. `LANES` is at the smallest accepted value (5); the correlator, configuration banks and FIFO hold about 6,000 flops whatever the lane count.
 - Hold at the top (-101 ps on `ingN_ready`) is judged against the partition's pre-tree timing model and waits for the clock trees.
-- A slot truncated by an early `ing_first` or an ingress reset does not wait for the slot two before it to be released, so it can overwrite that slot's last two symbols and, in the worst case, leave its own bank in use until a core reset (doc/interface.rst, Correlation buffer).
-- Nine mutants survive the bench at the two levels. Each was traced: a synchronizer stage without reset that is cleared before use, a clock gate's inverted clock or test enable, a 16-bit saturation constant that needs 57,344 rejected packets, an index that the heads read only when it is valid, two lane groups whose done pulses coincide at `LANES` = 5, a correlator bit whose inversions cancel between reads, and a release in the single cycle between a slot's last write and its report.
-- Not yet built: scan chains stitched at the top, clock trees, routing, GDS, hand-off views, IR maps, coverage, gate-level and scan-shift simulation, flat timing.
+- A slot truncated by an early `ing_first` or an ingress reset does not wait for the slot two before it to be released, so it can overwrite that slot's last two symbols and, in the worst case, leave its own bank in use until a core reset (interface note, section Correlation buffer).
+- Seven mutants survive the bench at the two levels (run c01). Each was traced: two synchronizer stages without reset that are cleared before use, a clock gate's inverted clock that writes the same word half a cycle early, a 16-bit saturation constant that needs 57,344 rejected packets, two lane groups whose done pulses coincide at `LANES` = 5, a correlator bit whose inversions cancel between reads, and a release in the single cycle between a slot's last write and its report.
+- Not yet built: clock trees, routing, GDS, hand-off views, IR maps, coverage in CI, gate-level, four-state and scan-shift simulation, flat timing. `signoff/pending` lists each open check with its reason.
 
 ## Use
 
@@ -44,7 +44,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench and mutants on both levels, the partition through placement with its floorplan and constraint checks, and `signoff --early` on both levels |
+| `make ci` | the test command (`.ci/run` calls it): bench and mutants on both levels, the partition through placement with its floorplan and constraint checks, and `signoff --early` on both levels, about 10 minutes |
 | `make place-head`, `make place-top` | each level through placement into `build/` |
 | `make cases` | regenerates `tests/cases` from the model |
 | `signoff run signoff/pucch_top.toml` | the sign-off of the top (`signoff/pucch_head.toml` for the partition) |
@@ -56,10 +56,10 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | folder | holds |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and BIST engine, `head/` the partition, `top/` the top |
-| `tb/` | the top-level testbench and its list of misses |
+| `tb/` | the top-level testbench |
 | `model/` | the bit-accurate model and the generator of `tests/cases` |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | synthesis, scan, floorplan, power grid and placement scripts |
-| `signoff/` | sign-off configuration, the specification's limits and the list of open items |
+| `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`) |
 | `doc/` | the plan (specification, floorplan and clocking), the interface and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
