@@ -268,11 +268,11 @@ The top-level testbench plays the case files that the model generates and checks
    * - `reset_core`
      - `rst_n` inside a packet and a slot, just before a transfer edge
    * - `reset_ing`
-     - `ing1_rst_n` inside a slot, just before a transfer edge
+     - `ing1_rst_n` inside a slot, just before a transfer edge, and the ingress ports leaving reset on `clk` in test mode
    * - `reset_jtag`
      - `trst_n` inside a scan, during BIST and during traffic
    * - `backpressure`
-     - gaps on every stream and a random `rpt_ready`
+     - gaps on every stream and a random `rpt_ready`, and a late head released while it still receives its slot
    * - `malformed`
      - rejected SLOT_CFGs and every framing error, with the counters read back
    * - `overflow`
@@ -284,6 +284,6 @@ The top-level testbench plays the case files that the model generates and checks
    * - `readback`
      - reset values, unknown addresses, bank states and readback ahead of reports
    * - `mbist`
-     - IDCODE, BYPASS, paused scans, full and partial BIST runs, then traffic
+     - IDCODE, BYPASS, paused scans, full and partial BIST runs never done before one March C- run, then traffic
    * - `random`
      - random users and allocations with gaps on every stream
