@@ -433,7 +433,7 @@ Order where requests meet
      - outcome
    * - correlation write and lane reads on one macro
      - The sequencer grants a write slot to all heads at once, once every 16 cycles for as long as any head requests one. In that cycle the lanes of every head pause and each head with a pending write makes it. The search takes one cycle more for each grant.
-   * - correlation write into a ring position held by a slot of the other bank
+   * - correlation write into a ring position held by another unreleased slot
      - The write waits, so the correlator, the FIFO and then `ingN_ready` stall, until the sequencer releases that slot.
    * - release of a slot that the head is still receiving, flushing or writing
      - The head discards the rest of the slot and does not report it.
@@ -525,7 +525,7 @@ Every functional partition port is registered inside the partition next to its p
    * - `sts_wr_req`
      - out
      - 1
-     - the head of the write queue can be written now, because its slot is live (started, and neither interrupted nor released) and no slot of the other bank holds its ring position
+     - the head of the write queue can be written now, because its slot is live (started, and neither interrupted nor released) and no other unreleased slot holds its ring position
    * - `sts_start`, `sts_start_bank`
      - out
      - 1, 1
@@ -550,6 +550,6 @@ Every functional partition port is registered inside the partition next to its p
 Correlation buffer
 ~~~~~~~~~~~~~~~~~~
 
-The head keeps 16 ring positions of symbols. Symbol s of the head's slot k is written to position (14k + s) mod 16. A position is held from its write until the sequencer releases the slot that wrote it (`seq_cmd_op` = 1, after the search of its last block, or at once for a slot that is not searched). A release of bank p frees the positions of the completed slot of parity p. A write to a position still held by the same bank (an unreleased slot k - 2) goes ahead and overwrites it. Queued words of a released or interrupted slot are dropped without a grant.
+The head keeps 16 ring positions of symbols. Symbol s of the head's slot k is written to position (14k + s) mod 16. A position is held from its write until the sequencer releases the slot that wrote it (`seq_cmd_op` = 1, after the search of its last block, or at once for a slot that is not searched). Each position records which slot holds it, so a write waits for any position held by another unreleased slot, including slot k - 2 of the same bank when slot k - 1 was cut short. A release of bank p frees the positions of the oldest unreleased slot of parity p, and stops the slot being received only when that is the slot released. A slot does not start while its bank already holds two unreleased slots. Queued words of a released or interrupted slot are dropped without a grant.
 
 A search command for block b of bank p runs the lanes over the symbols of the head's completed slot of parity p, and produces 84 results on `nrg_*`. The sequencer sends the next command after the previous block's last result has reached the top, and it reaches the heads 6 cycles after head 0's `nrg_last`.

@@ -284,6 +284,6 @@ The top-level testbench plays the case files that the model generates and checks
    * - `readback`
      - reset values, unknown addresses, bank states and readback ahead of reports
    * - `mbist`
-     - IDCODE, BYPASS, paused scans, full and partial BIST runs never done before one March C- run, then traffic
+     - IDCODE, BYPASS, paused scans, full and partial BIST runs never done before one March C- run, then traffic in which one head cuts a slot short and starts the next while the slot before is still searched
    * - `random`
      - random users and allocations with gaps on every stream

@@ -29,7 +29,7 @@ module head_frame (
   input  logic             release_valid,
   input  logic             release_bank,
   output logic [1:0]       live,
-  output logic [1:0][15:0] held,
+  output logic [1:0][15:0] held,             // per bank, positions closed to the other bank's writes
   output logic [1:0][3:0]  ring_base,
   output logic             sts_start,
   output logic             sts_start_bank,
@@ -58,6 +58,10 @@ module head_frame (
   logic [4:0] current_group;
   logic [4:0] next_unit_group;
 
+  // A bank holds up to two unreleased slots, the older one at ring_base
+  logic [1:0] older;
+  logic [1:0] newer;
+
   // DECISIONS
   logic can_load;
   logic slot_owned;
@@ -72,9 +76,9 @@ module head_frame (
 
   assign can_load     = ~elem_valid | elem_take;
   assign slot_owned   = (mode == RECEIVE) | (mode == FLUSH) | (mode == FINISH);
-  assign kill         = release_valid & (release_bank == current_bank) & slot_owned;
+  assign kill         = release_valid & (release_bank == current_bank) & ~newer[current_bank] & slot_owned;
   assign interrupt    = (mode == RECEIVE) & ~kill & (ing_reset | (fifo_valid & fifo_first));
-  assign start        = (mode == DISCARD) & fifo_valid & fifo_first & can_load;
+  assign start        = (mode == DISCARD) & fifo_valid & fifo_first & can_load & ~newer[next_bank];
   assign load_real    = (mode == RECEIVE) & ~kill & ~interrupt & fifo_valid & can_load;
   assign last_element = (index == 4'd11) & (block == last_block) & (symbol == 4'd13);
   assign flush_done   = ~corr_busy & (index == 4'd0) & ~(elem_valid & elem_tag[8]);
@@ -205,29 +209,75 @@ module head_frame (
   end
 
   // RING OCCUPANCY
-  // Writes of a bank may go to positions it holds already, never to ones the other bank holds.
+  // Each held position keeps the tag of its slot, bits 2:1 of the slot's ring base, which differ
+  // for four slots in a row. A write waits for a position held by any other slot, and a release
+  // frees only the older slot of its bank, since the head may already be receiving the newer one.
+  logic [15:0]      ring_held;
+  logic [15:0][1:0] ring_tag;
+  logic [1:0][1:0]  write_tag;
+  logic [1:0]       release_tag;
+
+  for (genvar p = 0; p < 2; p++) begin : g_bank
+    assign write_tag[p] = {ring_base[p][2] ^ newer[p], 1'(p)};
+
+    for (genvar i = 0; i < 16; i++) begin : g_position
+      assign held[p][i] = ring_held[i] & (ring_tag[i] != write_tag[1 - p]);
+    end
+  end
+
+  assign release_tag = {ring_base[release_bank][2], release_bank};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      live      <= '0;
-      held      <= '0;
+      ring_held <= '0;
+      ring_tag  <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (wr_done & (wr_position == 4'(i))) begin
+          ring_held[i] <= 1'b1;
+          ring_tag[i]  <= write_tag[wr_bank];
+        end else if (release_valid & (ring_tag[i] == release_tag)) begin
+          ring_held[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Slots of one bank are two apart, so the newer one starts 4 positions below the older
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older     <= '0;
+      newer     <= '0;
       ring_base <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        if (release_valid & (release_bank == 1'(p))) begin
-          held[p] <= '0;
-        end else if (wr_done & (wr_bank == 1'(p))) begin
-          held[p][wr_position] <= 1'b1;
+        if (release_valid & (release_bank == 1'(p)) & newer[p]) begin
+          newer[p]     <= 1'b0;
+          ring_base[p] <= ring_base[p] - 4'd4;
+        end else if (start & (next_bank == 1'(p)) & (~older[p] | (release_valid & (release_bank == 1'(p))))) begin
+          older[p]     <= 1'b1;
+          ring_base[p] <= next_base;
+        end else if (start & (next_bank == 1'(p))) begin
+          newer[p] <= 1'b1;
+        end else if (release_valid & (release_bank == 1'(p))) begin
+          older[p] <= 1'b0;
         end
       end
-      if (release_valid) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live <= '0;
+    end else begin
+      if (release_valid & ~newer[release_bank]) begin
         live[release_bank] <= 1'b0;
       end
       if (interrupt) begin
         live[current_bank] <= 1'b0;
       end
       if (start) begin
-        live[next_bank]      <= 1'b1;
-        ring_base[next_bank] <= next_base;
+        live[next_bank] <= 1'b1;
       end
     end
   end

@@ -34,7 +34,7 @@ The figures come from the runs recorded in `runs/` (table `runs/runs.csv`).
 
 - The partition is 1.9 times its planned size with its function complete. `LANES` is at the smallest accepted value (5); the correlator, configuration banks and FIFO hold about 6,000 flops whatever the lane count.
 - Hold at the top (-101 ps on `ingN_ready`) is judged against the partition's pre-tree timing model and waits for the clock trees.
-- A slot truncated by an early `ing_first` or an ingress reset does not wait for the slot two before it to be released, so it can overwrite that slot's last two symbols and, in the worst case, leave its own bank in use until a core reset (interface note, section Correlation buffer).
+- Ring positions now record the slot that holds them, so a slot that follows a truncated one waits for the slot two before it (the bench's `mbist` run showed slot 0's reports corrupted on the previous RTL). One new mutant survives in that logic (a position marked held for one slot too many), which only a long back-to-back run over nine or more slots can show; that run is not written yet.
 - Seven mutants survive the bench at the two levels (run c01). Each was traced: two synchronizer stages without reset that are cleared before use, a clock gate's inverted clock that writes the same word half a cycle early, a 16-bit saturation constant that needs 57,344 rejected packets, two lane groups whose done pulses coincide at `LANES` = 5, a correlator bit whose inversions cancel between reads, and a release in the single cycle between a slot's last write and its report.
 - Not yet built: clock trees, routing, GDS, hand-off views, IR maps, coverage in CI, gate-level, four-state and scan-shift simulation, flat timing. `signoff/pending` lists each open check with its reason.
 
