@@ -18,3 +18,5 @@ t04,6f6cfa6,pucch_top,place,-0.036,-0.189,-0.101,0.10,0,71735.2,,RTL with stream
 t04,92ee162,pucch_top,place,0.001,0.000,-0.101,0.10,0,71735.0,16436,scan pipeline kept out of the swap; chains 698 and 699 flops; hold on ingN_ready from the pre-tree model; 11.7% SLVT
 t05,2646170,pucch_top,place,0.011,0.000,-0.101,0.10,0,71738.5,15896,committed port registers at the east and west ends; worst cmd_ready_reg to cmd_ready +11 ps; hold on ingN_ready waits for the partition's tree
 c01,8dd7ef5,both,ci,,,,,,,,fresh clone with an empty HOME: make -j 3 ci passes in 10 min; bench 12 runs and mutants pass at both levels; early passes every judged check
+h09,705e96e,pucch_head,place,-0.010,-0.068,0.009,0.10,0,9866.9,,ring positions tagged with their slot; write enable through a 2-bit tag compare; placed in a fresh clone (run c02)
+c02,705e96e,both,ci,,,,,,,,fresh clone with an empty HOME: make -j 3 ci passes in 11.5 min; top mutants 26/30 and 19/20 (new survivor in ring_held), partition 27/30 and 19/20

@@ -6,7 +6,7 @@ The design is a strip in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): four identical ha
 
 ![placed partition](doc/img/pucch_head_placed.png)
 
-The placed partition `pucch_head` (run h07): the four SRAMs in two stacks against the west and east edges with their pins facing the lanes, ingress pins in the middle of the north edge and the interface pins on the south edge.
+The placed partition `pucch_head` (run h07, commit 449712e): the four SRAMs in two stacks against the west and east edges with their pins facing the lanes, ingress pins in the middle of the north edge and the interface pins on the south edge.
 
 ## Status
 
@@ -14,13 +14,13 @@ The design is not signed off. Both levels are synthesized at full size and place
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| testbench, 12 runs | BENCH PASS | pass at both levels | c01, 8dd7ef5 |
+| testbench, 12 runs | BENCH PASS | pass at both levels | c02, 705e96e |
 | throughput, `slot_cycles` | at most 71,400 | 62,248 | c01, 8dd7ef5 |
-| mutants caught | 26 of 30 and 14 of 20 | top 26 and 20, partition 27 and 19 | c01, 8dd7ef5 |
+| mutants caught | 26 of 30 and 14 of 20 | top 26 and 19, partition 27 and 19 | c02, 705e96e |
 | line and branch coverage | 90% | passes at the top in a trial run (not yet in CI, not yet run at the partition) | 2646170 |
 | partition size | about 23,000 instances | 43,750 at `LANES` = 5 (56,923 at 8) | h02, 449712e |
 | top size (own cells) | about 15,000 instances | 15,896 | t05, 2646170 |
-| partition placed WNS at SS | about -50 ps or better | -4 ps (TNS -7 ps), utilization 59.3% | h07, 449712e |
+| partition placed WNS at SS | about -50 ps or better | -10 ps (TNS -68 ps), utilization 59.2% | h09, 705e96e |
 | top placed WNS at SS | about -50 ps or better | +11 ps (TNS 0), after -155 ps in t02 | t05, 2646170 |
 | SLVT share | at most 35% | 8.7% partition, 13.7% top (synthesis) | h07, t05 |
 | outline | 5:1 strip, channels at most 12 um | die 675 x 135.8 um, channels 9.5 um, partition 137.8 x 121.5 um | flow/settings.mk |
@@ -35,7 +35,7 @@ The figures come from the runs recorded in `runs/` (table `runs/runs.csv`).
 - The partition is 1.9 times its planned size with its function complete. `LANES` is at the smallest accepted value (5); the correlator, configuration banks and FIFO hold about 6,000 flops whatever the lane count.
 - Hold at the top (-101 ps on `ingN_ready`) is judged against the partition's pre-tree timing model and waits for the clock trees.
 - Ring positions now record the slot that holds them, so a slot that follows a truncated one waits for the slot two before it (the bench's `mbist` run showed slot 0's reports corrupted on the previous RTL). One new mutant survives in that logic (a position marked held for one slot too many), which only a long back-to-back run over nine or more slots can show; that run is not written yet.
-- Seven mutants survive the bench at the two levels (run c01). Each was traced: two synchronizer stages without reset that are cleared before use, a clock gate's inverted clock that writes the same word half a cycle early, a 16-bit saturation constant that needs 57,344 rejected packets, two lane groups whose done pulses coincide at `LANES` = 5, a correlator bit whose inversions cancel between reads, and a release in the single cycle between a slot's last write and its report.
+- Eight mutants survive the bench at the two levels (run c02), one of them in the ring logic (below). Each was traced: two synchronizer stages without reset that are cleared before use, a clock gate's inverted clock that writes the same word half a cycle early, a 16-bit saturation constant that needs 57,344 rejected packets, two lane groups whose done pulses coincide at `LANES` = 5, a correlator bit whose inversions cancel between reads, and a release in the single cycle between a slot's last write and its report.
 - Not yet built: clock trees, routing, GDS, hand-off views, IR maps, coverage in CI, gate-level, four-state and scan-shift simulation, flat timing. `signoff/pending` lists each open check with its reason.
 
 ## Use
