@@ -26,6 +26,46 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFS) \
     -sink_clustering_enable -balance_levels -apply_ndr root_only -repair_clock_nets \
     -dont_use_dummy_load
 
+# DELAY BUFFERS BEFORE THE CLOCK MUX
+# The builder finds no sinks behind the ingress clock mux and pads the mux's clk
+# leg with delay buffers (some 250 ps) to meet its latency target. Only shift uses
+# that leg, where the ingress tree then ran 300 ps behind the core's and every
+# chain hop into it needed hold buffers. The padding comes out, so in shift the
+# ingress tree starts from the core tree's leaf as it is.
+proc feeds_logic {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach sink [[$iterm getNet] getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
+            }
+            set load [$sink getInst]
+            set master [[$load getMaster] getName]
+            if {[string match delaybuf_* [$load getName]]} {
+                if {[feeds_logic $load]} {
+                    return 1
+                }
+            } elseif {![regexp {^(BUF|ICG)} $master] && ![[$load getMaster] isSequential]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set padding {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]] && [feeds_logic $inst]} {
+        lappend padding [$inst getName]
+    }
+}
+puts "delay buffers before clock logic: [llength $padding]"
+if {[llength $padding]} {
+    remove_buffers {*}$padding
+}
+
 # SRAM LEAVES
 proc leaf_nets {root} {
     set leaves {}
