@@ -122,10 +122,11 @@ GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 define layout_stages
-$(1)/cts.sha: $(1)/placed.odb flow/cts.tcl flow/cts_repair.tcl flow/hold_shift.tcl flow/platform.tcl $(3) FORCE
+$(1)/cts.sha: $(1)/placed.odb flow/cts.tcl flow/scan_order.tcl flow/scan_stitch.tcl flow/cts_repair.tcl flow/hold_shift.tcl flow/platform.tcl $(3) FORCE
 	@$$(STAMP) $$(call values,$$(CTS_SETTINGS) $(4))
 $(1)/cts.odb: $(1)/cts.sha
 	$$($(2)_ENV) $$(OPENROAD) flow/cts.tcl 2>&1 | tee $(1)/logs/tree.log
+	$$($(2)_ENV) $$(OPENROAD) flow/scan_order.tcl 2>&1 | tee $(1)/logs/scan_order.log
 	$$($(2)_ENV) $$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(1)/logs/cts_repair.log
 	$$($(2)_ENV) HOLD_STAGE=cts $$(OPENROAD) flow/hold_shift.tcl $$(LOG)
 

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 
 set reports $::env(OUT)/reports
-load_built $::env(OUT)/tree.odb
+load_built $::env(OUT)/ordered.odb
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
