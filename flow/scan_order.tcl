@@ -9,14 +9,16 @@ set block [ord::get_db_block]
 
 # SCAN ORDER BY CLOCK LEAF
 # A chain hop has no logic, so it misses hold wherever its capture flop is clocked
-# a little later than its launch flop. Cut by location alone, the chains crossed
-# between leaves of the tree at most hops, and shift hold repair took some 6,000
-# buffers. Each chain is reordered here along its own walk, a band of flops at a
-# time: inside a band the flops are taken leaf by leaf, latest leaf first, so
-# every hop either stays on one leaf or goes to an earlier one. Only the hops
-# between bands and between domains are left for hold repair. The ends of every
-# chain stay where they are, on the ports' nets.
-set band_size 150
+# a little later than its launch flop, and derating counts against it the part of
+# the tree that the two flops do not share. Cut by location alone, the chains
+# crossed between leaves of the tree at most hops, and shift hold repair took
+# some 6,000 buffers. Each chain is reordered here along its own walk, a band of
+# flops at a time: inside a band the flops are taken leaf by leaf, sibling leaves
+# together, the latest parent and the latest leaf first, so a hop stays on its
+# leaf, moves to a sibling or goes to an earlier branch. Only the hops between
+# bands and between domains are left for hold repair. The ends of every chain
+# stay where they are, on the ports' nets.
+set band_size 300
 
 # The SI pins that a net reaches, directly or through buffers, and the buffers
 # on the way.
@@ -110,22 +112,48 @@ proc segment_key {inst domains} {
     return "$domain [[$inst getMaster] getName]"
 }
 
+proc leaf_parent {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] ne "POWER" && [[$input getNet] getSigType] ne "GROUND"} {
+                    return [[$input getNet] getName]
+                }
+            }
+        }
+    }
+    return ""
+}
+
 proc order_band {band} {
     set leaves [dict create]
     foreach inst $band {
         dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set ranked {}
+    set block [ord::get_db_block]
+    set parents [dict create]
     dict for {leaf members} $leaves {
         set total 0.0
         foreach inst $members {
             set total [expr {$total + [clock_arrival $inst]}]
         }
-        lappend ranked [list [expr {$total / [llength $members]}] $members]
+        set latency [expr {$total / [llength $members]}]
+        dict lappend parents [leaf_parent [$block findNet $leaf]] [list $latency $members]
+    }
+    set ranked {}
+    dict for {parent entries} $parents {
+        set total 0.0
+        foreach entry $entries {
+            set total [expr {$total + [lindex $entry 0]}]
+        }
+        lappend ranked [list [expr {$total / [llength $entries]}] [lsort -real -decreasing -index 0 $entries]]
     }
     set ordered {}
-    foreach entry [lsort -real -decreasing -index 0 $ranked] {
-        lappend ordered {*}[lindex $entry 1]
+    foreach group [lsort -real -decreasing -index 0 $ranked] {
+        foreach entry [lindex $group 1] {
+            lappend ordered {*}[lindex $entry 1]
+        }
     }
     return $ordered
 }
