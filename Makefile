@@ -84,10 +84,10 @@ synth-top: $(TOP)/synth.v
 place-top: $(TOP)/placed.odb $(TOP)/placed.png
 
 $(TOP)/synth.sha: $(TOP_RTL) flow/synth.tcl flow/cell_report.py FORCE
-	@$(STAMP) $(call values,$(SYNTH_SETTINGS))
+	@$(STAMP) $(call values,$(SYNTH_SETTINGS) TOP_SYNTH_OPTIONS)
 $(TOP)/synth.v: $(TOP)/synth.sha
 	@mkdir -p $(@D)/logs
-	TOP=pucch_top OUT=$(@D) BLOCKS=pucch_head RTL_FILES="$(TOP_RTL)" \
+	TOP=pucch_top OUT=$(@D) BLOCKS=pucch_head RTL_FILES="$(TOP_RTL)" SYNTH_OPTIONS="$(TOP_SYNTH_OPTIONS)" \
 	  yosys -q -c flow/synth.tcl -l $(@D)/logs/synth.log
 	python3 flow/cell_report.py $(@D) pucch_top
 

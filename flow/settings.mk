@@ -29,6 +29,9 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASA
 export TIE_HI   := TIEHIx1_ASAP7_75t_L H
 export TIE_LO   := TIELOx1_ASAP7_75t_L L
 export BUF_CELL := BUFx2_ASAP7_75t_L A Y
+# FSM extraction took the top's walk register in detect for a state machine and
+# recoded it one-hot, which the register match with the RTL could not follow.
+TOP_SYNTH_OPTIONS := -nofsm
 
 # OPENROAD
 # Results repeat exactly only at a fixed thread count.

@@ -33,7 +33,8 @@ hierarchy -check -top $top
 # slower than the gates ABC picks once it sees the clock period.
 # Registers stay out of the ROMs' read ports (-nordff), so every RTL register
 # keeps a flop of its own name for the register-level comparison with the RTL.
-synth -top $top -flatten -noabc -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : ""}]
+synth -top $top -flatten -noabc -nordff {*}$options -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 opt -purge
 
