@@ -181,7 +181,7 @@ views: route-head route-top
 # OWN CHECKS
 # The project's checks beside the sign-off command, on the routed databases.
 .PHONY: own-checks
-own-checks: check-floorplan flat-timing ir-maps scan-sim xsim
+own-checks: check-floorplan flat-timing ir-maps scan-sim xsim bist-sim
 
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each and the

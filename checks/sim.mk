@@ -31,3 +31,24 @@ xsim-rtl:
 
 xsim-netlist:
 	python3 checks/xsim.py --head $(XSIM_HEAD) --top $(XSIM_TOP) --out $(CHECKS_OUT)/xsim_netlist
+
+# MEMORY BIST
+# The whole strip's netlists with every SRAM model, driven through the TAP alone.
+BIST_HEAD ?= $(HEAD)/final.v
+BIST_TOP  ?= $(TOP)/final.v
+BIST_JOBS ?= 3
+
+.PHONY: bist-sim bist-sim-strip bist-sim-wrong
+
+bist-sim: bist-sim-strip bist-sim-wrong
+
+bist-sim-strip:
+	python3 checks/bist_sim.py --head $(BIST_HEAD) --top $(BIST_TOP) --jobs $(BIST_JOBS) --out $(CHECKS_OUT)/bist
+
+# The stuck cell in head 1 judged against the fault-free status must fail on
+# the read of MBIST_STATUS after done, with that head's fail bit set.
+bist-sim-wrong:
+	python3 checks/bist_sim.py --head $(BIST_HEAD) --top $(BIST_TOP) --only head1 --expect head1:done=0x03e --jobs 1 --out $(CHECKS_OUT)/bist_wrong; test $$? -eq 1
+	grep -q '^head1 *FAIL' $(CHECKS_OUT)/bist_wrong/report.txt
+	grep -q '^  done *expected 0x03e *read 0x0be  MISMATCH$$' $(CHECKS_OUT)/bist_wrong/report.txt
+	test $$(grep -c MISMATCH $(CHECKS_OUT)/bist_wrong/report.txt) -eq 1
