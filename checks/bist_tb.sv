@@ -186,7 +186,8 @@ module bist_tb;
       read_status(status);
       $display("BIST READ running 0x%03h", status);
 
-      // trst_n falls half a tck period after the busy bit reached tdo in Shift-DR.
+      // trst_n falls while the busy bit is on tdo in Shift-DR, after the rising
+      // edge that sampled it and before the falling edge that would shift it out.
       tap_step(1'b1, 1'b0);
       tap_step(1'b0, 1'b0);
       tap_step(1'b0, 1'b0);

@@ -367,6 +367,8 @@ The top-level testbench plays the case files that the model generates and checks
      - every chain of both levels in shift, from the netlist of each database, and a cut chain that must fail
    * - four-state simulation (`make xsim`)
      - control outputs known from reset on, on the RTL and on the netlists
+   * - memory BIST simulation (`make bist-sim`)
+     - all 19 macros through the TAP on the netlists of both levels, fault-free, with a stuck cell and stopped by `trst_n`
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -460,3 +462,49 @@ The following must be 0 or 1 in the middle of every `clk` cycle from the fourth 
      - pass, 51 and 66 s
 
 The netlist failure is a finding in the correlator. The first element after a reset shifts the index pipeline of `corr` (`aq_index`, which has no reset) into `c_event`, so the enable of the line clock gate in `corr_scale` is unknown for one cycle. The gated flops then take the unknown, and it reaches `push_valid`, `sts_wr_req`, `ingN_ready` and `rpt_valid`. In silicon a stale index of 2, 5, 8 or 11 raises `c_event` with the first element. What the line stage then writes has not been checked. Resetting the index pipeline removes the case, as the last row shows.
+
+Memory BIST simulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+`checks/bist_sim.py` simulates the top's netlist with four copies of the partition's netlist and the 19 SRAM models in Icarus, with the cell models of the scan shift simulation. The testbench drives the clocks, the resets, `tck`, `tms`, `tdi` and `trst_n`, ties every other input to its idle level (`test_mode` low) and reads only `tdo`. After the resets it reads MBIST_STATUS, writes 0x1F to MBIST_CTRL to start all five engines, and reads MBIST_STATUS again until busy is low and every done bit is set.
+
+A stuck cell is planted by plusargs of the SRAM model (`checks/models/fakeram_256x64.v`), which name the instance, the address, the bit and the stuck value, so the netlists are the same in every run. Before the runs the script checks that the netlists hold the four partitions and the 19 macros and that every planted cell lies in one of them. A run passes when every read returns its expected value, the one model named reports the planted cell, and the testbench reaches its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stuck cell
+     - MBIST_STATUS expected
+   * - `clean`
+     - none
+     - 0x03E
+   * - `head0` to `head3`
+     - macro N of head N (addresses 0, 255, 128 and 77)
+     - 0x03E with fail bit 6 + N: 0x07E, 0x0BE, 0x13E, 0x23E
+   * - `top_queue`, `top_sum0`, `top_sum1`
+     - the report queue's macro and each slot sum macro (addresses 3, 254 and 224)
+     - 0x43E
+   * - `abort`
+     - none
+     - 0x001 while running, 0x000 after `trst_n`
+   * - `abort_head3`
+     - macro 2 of head 3, address 0
+     - 0x201 while running, 0x200 after `trst_n`
+
+Every run reads 0x000 before the start. The abort runs read MBIST_STATUS 1,000 cycles of `clk` after the start and enter Shift-DR once more. `trst_n` falls while the busy bit is on `tdo`, between the rising edge of `tck` that sampled it and the next falling edge, and `tdo` must be low 1 ns later. MBIST_CTRL (0) and MBIST_STATUS are read after 5,128 cycles from the start, twice the length of a run, so an engine that went on would show its done bit. `make bist-sim-wrong` judges the `head1` run against the fault-free status and passes only when that run fails.
+
+MBIST_STATUS has one fail bit per engine, so a run shows that a fault sets its own engine's bit and no other, but not which macro of the engine failed. The four head runs take the four macro positions of the one partition netlist, one in each copy.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - input
+     - runs
+     - result
+   * - synthesized netlists of the frozen RTL (run b02)
+     - all ten, three side by side
+     - pass, 54 to 103 s each, 4.9 minutes with `bist-sim-wrong`
+   * - routed netlists of the first pass (runs h12 and t07, RTL before the freeze)
+     - all ten
+     - both abort runs fail, `tdo` still high after `trst_n`, because that RTL cleared the TAP only on a `tck` edge

@@ -35,6 +35,7 @@ The design is not signed off. RTL freeze is declared at commit b12adef (below). 
 | outline | 5:1 strip, channels at most 12 um | die 700 x 135.81 um (5.15:1), channels 9.456 um, end channels 8.064 and 8.272 um | own check, 89f7fc0 |
 | scan chains | every chain shifts | 28 of 28 at both levels (routed), a cut chain fails | own check, 89f7fc0 |
 | control outputs after reset | never unknown | RTL passes; the netlist of the frozen RTL is not built | own check, b12adef |
+| memory BIST, 19 macros through the TAP | every engine passes, a stuck cell sets its own engine's fail bit alone | 10 of 10 runs pass on the synthesized netlists of the frozen RTL; routed netlists not built | b02, 70a8b7f |
 
 The figures come from the runs recorded in `runs/` (table `runs/runs.csv`). CI (`.ci/run`, `make -j 3 ci`) passed from a fresh clone with an empty HOME in 11.3 minutes (run c03, commit f7373f2). The IR maps of the four placements are in `doc/img/ir/`.
 
@@ -63,7 +64,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | `make place-head`, `make place-top` | each level through placement into `build/` |
 | `make route-head`, `make route-top` | each level through clock tree, routing, fill and GDS, with its views and picture |
 | `make views` | the hand-off views of both levels in `build/views` |
-| `make own-checks` | the project's checks on the routed databases: floorplan, flat timing, IR maps, scan shift and four-state simulation |
+| `make own-checks` | the project's checks on the routed databases: floorplan, flat timing, IR maps, scan shift, four-state simulation and memory BIST |
 | `make signoff` | every level from RTL to GDS, then the sign-off command on both and the project's checks (outside CI) |
 | `make cases` | regenerates `tests/cases` from the model |
 | `signoff run signoff/pucch_top.toml` | the sign-off of the top (`signoff/pucch_head.toml` for the partition) |
@@ -79,7 +80,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | `model/` | the bit-accurate model and the generator of `tests/cases` |
 | `constraints/` | SDC of each level, both modes |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, stream and the project's physical checks |
-| `checks/` | scan shift and four-state simulations |
+| `checks/` | scan shift, four-state and memory BIST simulations |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`) |
 | `doc/` | the plan (specification, floorplan and clocking), the interface and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
