@@ -165,19 +165,9 @@ $(TOP)/pucch_top.lef: $(TOP)/final.odb flow/abstract.tcl
 # Layout, abstract, timing views, netlist, parasitics and constraints of both levels.
 .PHONY: views signoff
 VIEWS := build/views
+include flow/views.mk
 views: route-head route-top
-	mkdir -p $(VIEWS)
-	cp $(HEAD)/final.gds $(VIEWS)/pucch_head.gds
-	cp $(HEAD)/pucch_head.lef $(HEAD)/pucch_head_ss.lib $(HEAD)/pucch_head_tt.lib $(HEAD)/pucch_head_ff.lib $(VIEWS)/
-	cp $(HEAD)/final.v $(VIEWS)/pucch_head.v
-	cp $(HEAD)/final.spef $(VIEWS)/pucch_head.spef
-	cp constraints/pucch_head.sdc $(VIEWS)/
-	cp $(TOP)/final.gds $(VIEWS)/pucch_top.gds
-	cp $(TOP)/pucch_top.lef $(VIEWS)/
-	cp $(TOP)/final.v $(VIEWS)/pucch_top.v
-	cp $(TOP)/final.spef $(VIEWS)/pucch_top.spef
-	cp constraints/pucch_top.sdc $(VIEWS)/
-	cd $(VIEWS) && sha256sum * > manifest.sha256
+	$(MAKE) check-views
 
 # OWN CHECKS
 # The project's checks beside the sign-off command, on the routed databases.

@@ -1,0 +1,76 @@
+.PHONY: check-views
+
+# SOURCES
+# The routed databases of both levels. A run may point these elsewhere, and the
+# views then come from that pass without any stage of the flow being rerun.
+VIEW_HEAD      ?= $(HEAD)
+VIEW_TOP       ?= $(TOP)
+VIEW_CHECKS    := build/checks/views
+VIEW_THREADS   ?= 2
+VIEW_OPENROAD   = THREADS=$(VIEW_THREADS) openroad -no_init -no_splash -exit -threads $(VIEW_THREADS)
+VIEW_CORNERS   := ss tt ff
+VIEW_MODES     := func shift
+
+view_files = $(addprefix $(VIEWS)/$(1),.gds .lef .v _pg.v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+VIEW_FILES := $(call view_files,pucch_head) $(call view_files,pucch_top)
+
+# LAYOUT, NETLISTS AND PARASITICS
+# Taken as the flow wrote them. ASAP7 has one set of extraction rules, so one
+# SPEF serves every corner.
+define view_copies
+$(VIEWS)/$(1).gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1).v: $(2)/final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1)_pg.v: $(2)/final_pg.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1).spef: $(2)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(VIEWS)/$(1).lef: $(2)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call view_copies,pucch_head,$(VIEW_HEAD)))
+$(eval $(call view_copies,pucch_top,$(VIEW_TOP)))
+
+# TIMING MODELS
+# The partition's models are the ones that the top was built and signed off
+# with. The top's are written here from its database, one corner a session, on
+# the partition's model of the same corner.
+$(VIEWS)/pucch_head_%.lib: $(VIEW_HEAD)/pucch_head_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS)/pucch_top_%.lib: $(VIEW_TOP)/final.odb $(VIEW_TOP)/final.spef $(VIEW_HEAD)/pucch_head_%.lib \
+  flow/timing_model.tcl flow/block_view.tcl flow/platform.tcl constraints/pucch_top.sdc
+	@mkdir -p $(@D) $(VIEW_CHECKS)/logs
+	FLOW_DIR=flow TOP=pucch_top OUT=$(VIEW_TOP) SDC=constraints/pucch_top.sdc BLOCK_LIBS=$(VIEW_HEAD)/pucch_head_$*.lib \
+	  MODEL_CORNER=$* MODEL_FILE=$@ $(VIEW_OPENROAD) flow/timing_model.tcl > $(VIEW_CHECKS)/logs/pucch_top_$*_model.log 2>&1
+
+# CONSTRAINTS
+# One file per mode, written from the level's SDC read with that mode on its
+# routed database (flow/view_sdc.tcl), with the level's timing figures beside it.
+$(VIEWS)/pucch_head_%.sdc: $(VIEW_HEAD)/final.odb $(VIEW_HEAD)/final.spef flow/view_sdc.tcl flow/platform.tcl \
+  constraints/pucch_head.sdc
+	@mkdir -p $(@D) $(VIEW_CHECKS)/logs
+	FLOW_DIR=flow TOP=pucch_head OUT=$(VIEW_HEAD) SDC=constraints/pucch_head.sdc VIEW_MODE=$* VIEW_FILE=$@ \
+	  VIEW_FIGURES=$(VIEW_CHECKS)/pucch_head_$*_figures.txt \
+	  $(VIEW_OPENROAD) flow/view_sdc.tcl > $(VIEW_CHECKS)/logs/pucch_head_$*_sdc.log 2>&1
+$(VIEWS)/pucch_top_%.sdc: $(VIEW_TOP)/final.odb $(VIEW_TOP)/final.spef $(VIEW_HEAD)/pucch_head_ss.lib \
+  $(VIEW_HEAD)/pucch_head_ff.lib flow/view_sdc.tcl flow/platform.tcl constraints/pucch_top.sdc
+	@mkdir -p $(@D) $(VIEW_CHECKS)/logs
+	FLOW_DIR=flow TOP=pucch_top OUT=$(VIEW_TOP) SDC=constraints/pucch_top.sdc VIEW_MODE=$* VIEW_FILE=$@ \
+	  BLOCK_LIBS=$(VIEW_HEAD)/pucch_head_ss.lib BLOCK_FAST_LIBS=$(VIEW_HEAD)/pucch_head_ff.lib \
+	  VIEW_FIGURES=$(VIEW_CHECKS)/pucch_top_$*_figures.txt \
+	  $(VIEW_OPENROAD) flow/view_sdc.tcl > $(VIEW_CHECKS)/logs/pucch_top_$*_sdc.log 2>&1
+
+# MANIFEST
+# Over exactly the view files.
+check-views: $(VIEWS)/manifest.sha256
+$(VIEWS)/manifest.sha256: $(VIEW_FILES)
+	@stray=$$(cd $(VIEWS) && ls -A | grep -vxF -e manifest.sha256 $(addprefix -e ,$(notdir $(VIEW_FILES)))); \
+	  if [ -n "$$stray" ]; then echo "FAIL $(VIEWS) holds files that are no view: $$stray"; exit 1; fi
+	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > manifest.sha256
