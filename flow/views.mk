@@ -13,6 +13,7 @@ VIEW_MODES     := func shift
 
 view_files = $(addprefix $(VIEWS)/$(1),.gds .lef .v _pg.v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 VIEW_FILES := $(call view_files,pucch_head) $(call view_files,pucch_top)
+VIEW_OKS   := $(foreach level,pucch_head pucch_top,$(VIEW_CHECKS)/lef_$(level).ok)
 
 # LAYOUT, NETLISTS AND PARASITICS
 # Taken as the flow wrote them. ASAP7 has one set of extraction rules, so one
@@ -67,10 +68,19 @@ $(VIEWS)/pucch_top_%.sdc: $(VIEW_TOP)/final.odb $(VIEW_TOP)/final.spef $(VIEW_HE
 	  VIEW_FIGURES=$(VIEW_CHECKS)/pucch_top_$*_figures.txt \
 	  $(VIEW_OPENROAD) flow/view_sdc.tcl > $(VIEW_CHECKS)/logs/pucch_top_$*_sdc.log 2>&1
 
+# CHECKS
+# Each view is read back once before the manifest vouches for it: the LEF's
+# outline, pin sides and layers.
+$(VIEW_CHECKS)/lef_%.ok: $(VIEWS)/%.lef $(VIEWS)/%.v flow/check_lef.tcl flow/settings.mk
+	@mkdir -p $(@D)
+	VIEW_LEVEL=$* VIEW_LEF=$(VIEWS)/$*.lef VIEW_NETLIST=$(VIEWS)/$*.v \
+	  $(VIEW_OPENROAD) flow/check_lef.tcl 2>&1 | tee $(VIEW_CHECKS)/lef_$*.txt
+	touch $@
+
 # MANIFEST
-# Over exactly the view files.
+# Written only once every check has passed, over exactly the view files.
 check-views: $(VIEWS)/manifest.sha256
-$(VIEWS)/manifest.sha256: $(VIEW_FILES)
+$(VIEWS)/manifest.sha256: $(VIEW_FILES) $(VIEW_OKS)
 	@stray=$$(cd $(VIEWS) && ls -A | grep -vxF -e manifest.sha256 $(addprefix -e ,$(notdir $(VIEW_FILES)))); \
 	  if [ -n "$$stray" ]; then echo "FAIL $(VIEWS) holds files that are no view: $$stray"; exit 1; fi
 	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES)) > manifest.sha256
