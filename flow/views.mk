@@ -13,7 +13,7 @@ VIEW_MODES     := func shift
 
 view_files = $(addprefix $(VIEWS)/$(1),.gds .lef .v _pg.v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 VIEW_FILES := $(call view_files,pucch_head) $(call view_files,pucch_top)
-VIEW_OKS   := $(foreach level,pucch_head pucch_top,$(VIEW_CHECKS)/lef_$(level).ok)
+VIEW_OKS   := $(foreach level,pucch_head pucch_top,$(VIEW_CHECKS)/lef_$(level).ok $(VIEW_CHECKS)/gds_$(level).ok)
 
 # LAYOUT, NETLISTS AND PARASITICS
 # Taken as the flow wrote them. ASAP7 has one set of extraction rules, so one
@@ -70,11 +70,24 @@ $(VIEWS)/pucch_top_%.sdc: $(VIEW_TOP)/final.odb $(VIEW_TOP)/final.spef $(VIEW_HE
 
 # CHECKS
 # Each view is read back once before the manifest vouches for it: the LEF's
-# outline, pin sides and layers.
+# outline, pin sides and layers, and the GDS's top cell and the partition's
+# copies in the top.
 $(VIEW_CHECKS)/lef_%.ok: $(VIEWS)/%.lef $(VIEWS)/%.v flow/check_lef.tcl flow/settings.mk
 	@mkdir -p $(@D)
 	VIEW_LEVEL=$* VIEW_LEF=$(VIEWS)/$*.lef VIEW_NETLIST=$(VIEWS)/$*.v \
 	  $(VIEW_OPENROAD) flow/check_lef.tcl 2>&1 | tee $(VIEW_CHECKS)/lef_$*.txt
+	touch $@
+
+$(VIEW_CHECKS)/gds_pucch_head.ok: $(VIEWS)/pucch_head.gds flow/check_gds.py flow/settings.mk
+	@mkdir -p $(@D)
+	$(PYTHON) flow/check_gds.py --gds $< --top pucch_head --outline $(HEAD_WIDTH) $(HEAD_HEIGHT) \
+	  --empty fakeram_256x64 2>&1 | tee $(VIEW_CHECKS)/gds_pucch_head.txt
+	touch $@
+$(VIEW_CHECKS)/gds_pucch_top.ok: $(VIEWS)/pucch_top.gds $(VIEWS)/pucch_head.gds flow/check_gds.py flow/settings.mk
+	@mkdir -p $(@D)
+	$(PYTHON) flow/check_gds.py --gds $< --top pucch_top --outline $(DIE_WIDTH) $(DIE_HEIGHT) \
+	  --empty fakeram_256x64 --block pucch_head --block-gds $(VIEWS)/pucch_head.gds \
+	  --block-x $(HEAD_X) --block-y $(HEAD_Y) 2>&1 | tee $(VIEW_CHECKS)/gds_pucch_top.txt
 	touch $@
 
 # MANIFEST
