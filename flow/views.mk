@@ -7,13 +7,16 @@ VIEW_HEAD      ?= $(HEAD)
 VIEW_TOP       ?= $(TOP)
 VIEW_CHECKS    := build/checks/views
 VIEW_THREADS   ?= 2
+VIEW_MARGIN_PS ?= 3
 VIEW_OPENROAD   = THREADS=$(VIEW_THREADS) openroad -no_init -no_splash -exit -threads $(VIEW_THREADS)
+VIEW_STA        = sta -no_init -no_splash -exit -threads $(VIEW_THREADS)
 VIEW_CORNERS   := ss tt ff
 VIEW_MODES     := func shift
 
 view_files = $(addprefix $(VIEWS)/$(1),.gds .lef .v _pg.v .spef $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
 VIEW_FILES := $(call view_files,pucch_head) $(call view_files,pucch_top)
-VIEW_OKS   := $(foreach level,pucch_head pucch_top,$(VIEW_CHECKS)/lef_$(level).ok $(VIEW_CHECKS)/gds_$(level).ok)
+VIEW_OKS   := $(foreach level,pucch_head pucch_top,$(VIEW_CHECKS)/lef_$(level).ok $(VIEW_CHECKS)/gds_$(level).ok \
+                $(VIEW_CORNERS:%=$(VIEW_CHECKS)/timing_$(level)_%.ok) $(VIEW_MODES:%=$(VIEW_CHECKS)/sdc_$(level)_%.ok))
 
 # LAYOUT, NETLISTS AND PARASITICS
 # Taken as the flow wrote them. ASAP7 has one set of extraction rules, so one
@@ -53,7 +56,7 @@ $(VIEWS)/pucch_top_%.lib: $(VIEW_TOP)/final.odb $(VIEW_TOP)/final.spef $(VIEW_HE
 
 # CONSTRAINTS
 # One file per mode, written from the level's SDC read with that mode on its
-# routed database (flow/view_sdc.tcl), with the level's timing figures beside it.
+# routed database (flow/view_sdc.tcl), with the figures its readback must repeat.
 $(VIEWS)/pucch_head_%.sdc: $(VIEW_HEAD)/final.odb $(VIEW_HEAD)/final.spef flow/view_sdc.tcl flow/platform.tcl \
   constraints/pucch_head.sdc
 	@mkdir -p $(@D) $(VIEW_CHECKS)/logs
@@ -70,8 +73,11 @@ $(VIEWS)/pucch_top_%.sdc: $(VIEW_TOP)/final.odb $(VIEW_TOP)/final.spef $(VIEW_HE
 
 # CHECKS
 # Each view is read back once before the manifest vouches for it: the LEF's
-# outline, pin sides and layers, and the GDS's top cell and the partition's
-# copies in the top.
+# outline, pin sides and layers, the GDS's top cell and the partition's copies
+# in the top, each model's port timing against the routed netlist at its corner,
+# and each SDC's figures on the hand-off netlist.
+VIEW_ENV = FLOW_DIR=flow VIEW_WORK=$(VIEW_CHECKS) VIEW_MARGIN_PS=$(VIEW_MARGIN_PS)
+
 $(VIEW_CHECKS)/lef_%.ok: $(VIEWS)/%.lef $(VIEWS)/%.v flow/check_lef.tcl flow/settings.mk
 	@mkdir -p $(@D)
 	VIEW_LEVEL=$* VIEW_LEF=$(VIEWS)/$*.lef VIEW_NETLIST=$(VIEWS)/$*.v \
@@ -89,6 +95,31 @@ $(VIEW_CHECKS)/gds_pucch_top.ok: $(VIEWS)/pucch_top.gds $(VIEWS)/pucch_head.gds 
 	  --empty fakeram_256x64 --block pucch_head --block-gds $(VIEWS)/pucch_head.gds \
 	  --block-x $(HEAD_X) --block-y $(HEAD_Y) 2>&1 | tee $(VIEW_CHECKS)/gds_pucch_top.txt
 	touch $@
+
+define view_timing
+$(VIEW_CHECKS)/timing_$(1)_$(2).ok: $(VIEWS)/$(1)_$(2).lib $(VIEWS)/$(1).v $(VIEWS)/$(1).spef $(3) \
+  flow/view_timing.tcl flow/block_view.tcl constraints/$(1).sdc
+	@mkdir -p $$(@D)/logs
+	$$(VIEW_ENV) VIEW_STEP=layout VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_NETLIST=$(VIEWS)/$(1).v VIEW_SPEF=$(VIEWS)/$(1).spef \
+	  VIEW_SDC=constraints/$(1).sdc VIEW_BLOCK_LIB=$(3) $$(VIEW_STA) flow/view_timing.tcl > $$(@D)/logs/$(1)_$(2)_layout.log 2>&1
+	$$(VIEW_ENV) VIEW_STEP=model VIEW_LEVEL=$(1) VIEW_CORNER=$(2) VIEW_MODEL=$(VIEWS)/$(1)_$(2).lib \
+	  $$(VIEW_STA) flow/view_timing.tcl 2>&1 | tee $$(@D)/logs/$(1)_$(2)_model.log
+	touch $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,pucch_head,$(corner),)))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_timing,pucch_top,$(corner),$(VIEWS)/pucch_head_$(corner).lib)))
+
+define view_constraints
+$(VIEW_CHECKS)/sdc_$(1)_$(2).ok: $(VIEWS)/$(1)_$(2).sdc $(VIEWS)/$(1).v $(VIEWS)/$(1).spef $(3) flow/view_timing.tcl
+	@mkdir -p $$(@D)/logs
+	$$(VIEW_ENV) VIEW_STEP=sdc VIEW_LEVEL=$(1) VIEW_NETLIST=$(VIEWS)/$(1).v VIEW_SPEF=$(VIEWS)/$(1).spef \
+	  VIEW_SDC=$(VIEWS)/$(1)_$(2).sdc VIEW_FIGURES=$(VIEW_CHECKS)/$(1)_$(2)_figures.txt $(4) \
+	  $$(VIEW_STA) flow/view_timing.tcl 2>&1 | tee $$(@D)/logs/$(1)_$(2)_sdc_readback.log
+	touch $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,pucch_head,$(mode),,)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_constraints,pucch_top,$(mode),$(VIEWS)/pucch_head_ss.lib $(VIEWS)/pucch_head_ff.lib,\
+  BLOCK_LIBS=$(VIEWS)/pucch_head_ss.lib BLOCK_FAST_LIBS=$(VIEWS)/pucch_head_ff.lib)))
 
 # MANIFEST
 # Written only once every check has passed, over exactly the view files.
