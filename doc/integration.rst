@@ -1,0 +1,475 @@
+Whistler-PUCCH integration notes
+================================
+
+Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. The strip is not signed off (see Sign-off status), and the figures below come from the first full pass, which was built from the RTL before the freeze. Each figure names its run in `runs/`.
+
+Outline
+-------
+
+The strip is placed R0. Its outline and the places of the partitions are those of `flow/settings.mk` at the commit of this note. The outline is expected to change before release (a taller north margin to hold buffers at the ingress ports), so this section must be refreshed from the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - die
+     - 700 x 135.81
+   * - partition outline
+     - 137.808 x 121.5
+   * - `u_head0` to `u_head3`, lower left corner
+     - x 8.064, 155.328, 406.656 and 553.92, all at y 12.15, R0
+   * - top region, with the three SRAMs
+     - x 302.592 to 397.2, y 12.15 to 133.65
+   * - south channel
+     - 12.15 high, along the whole die
+   * - north margin
+     - 2.16 high, with no cell rows
+   * - channels between partitions and the top region
+     - 9.456 wide
+   * - end channels
+     - 8.064 west, 8.272 east
+
+Pins
+----
+
+Signal pins sit on the die edge. None is on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - `ingN_clk`, `ingN_rst_n`, `ingN_valid`, `ingN_ready`, `ingN_first`, `ingN_data[63:0]` (69 pins per head)
+     - north
+     - M5
+     - within 14 um of the middle of `u_headN` (x 76.968, 224.232, 475.56 and 622.824)
+   * - `clk`, `rst_n`
+     - north
+     - M5
+     - above the top region
+   * - `cmd_valid`, `cmd_ready`, `cmd_last`, `cmd_data[31:0]`, `rpt_valid`, `rpt_ready`, `rpt_last`, `rpt_data[63:0]`
+     - east
+     - M4
+     - any
+   * - `tck`, `tms`, `tdi`, `tdo`, `trst_n`, `test_mode`, `scan_en`, `scan_in[11:0]`, `scan_out[19:0]`
+     - west
+     - M4
+     - any
+
+The LEF of the first pass (run t07, checked in run v01) has 278 pins on the north edge, 102 on the east end and 39 on the west end. There the head ingress groups span x 65.05 to 71.58, 212.32 to 218.84, 463.64 to 470.17 and 610.91 to 617.44, `clk` is at x 397.12 and `rst_n` at x 349.98, and the stream and test pins lie between y 63.0 and 72.8 (`scan_in[11:8]` up to y 132.7). Pin positions are not fixed by the plan beyond the rules in the table, so they move from pass to pass.
+
+The supply pins VDD and VSS of the LEF are the M9 straps where they meet the die edge, with the ends of the M1, M2, M6 and M8 rails. The strip takes its supply only from the bumps (see Power).
+
+Keep-outs
+---------
+
+- The strip's LEF obstructs M1 to M9 over the whole die. The chip routes no wire over the strip on any layer, and reaches the strip only at its pins and its bumps.
+- M8 and M9 over the strip carry the strip's own supply mesh, which joins every bump.
+- Inside the strip each SRAM has a hard halo of 1.08 um and a soft keep-out of 4 um beside its pin edge. These concern only the strip's own layout.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - source
+     - func
+     - shift
+     - setup / hold uncertainty
+   * - `clk`
+     - `clk`, north above the top region
+     - the chip's core clock
+     - 1.0 ns
+     - 10 ns
+     - 30 / 10 ps
+   * - `ing0_clk` to `ing3_clk`
+     - north, above each head
+     - the ingress interface of each radio head's stream, asynchronous to `clk` and to each other
+     - 2.0345 ns (491.52 MHz)
+     - not used
+     - 60 / 10 ps
+   * - `tck`
+     - west
+     - the JTAG controller or tester
+     - 20 ns
+     - 20 ns
+     - 30 / 10 ps
+
+In test mode a clock mux in each partition hands the ingress domain to `clk`, so shift has one scan clock. The ingress clocks may then run or stop. The SDC keeps them at 10 ns in shift only because the partition's timing model clocks its ingress pins from `ing_clk` in every mode.
+
+The core clock's tree starts at the `clk` pin and reaches the partitions' `clk` pins through the south channel. The sign-off of run s02 measured a clock latency of 597 ps at the top's registers, and the SS model of run v01 gives 177 to 765 ps from the `clk` pin to the registers of the strip, partitions included. The chip's clock tree should balance the strip against its neighbours with these figures in mind.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - what it clears
+   * - `rst_n`
+     - `clk`
+     - the top and the core domain of every head
+   * - `ingN_rst_n`
+     - `ingN_clk`
+     - the ingress side of head N's FIFO and, through a synchronizer, its core side
+   * - `trst_n`
+     - `tck`
+     - the TAP and MBIST_CTRL, and through a second synchronizer every running BIST engine
+
+Every reset is asserted asynchronously and released through a two-stage synchronizer in each domain that it clears. It must be held low for at least 20 ns with the clocks of its domains running, also at power-up. No order of release is required, because each reset alone is specified (interface note, Resets). At power-up we assert all resets together with every clock running, release them in any order, and send a NOP on the command stream first, since after `rst_n` the receiver discards words up to the first `cmd_last`. A port's `ready` or `valid` falls at the edges that the interface note gives and rises a few cycles after release. In scan test every reset is held high, because the synchronizers are bypassed in test mode.
+
+Port timing
+-----------
+
+The strip's SDC gives each port the budget below. The budget is the time left outside the strip, so the chip must launch an input to arrive within it after the clock edge and capture an output no earlier than it before the next edge. Budgets against the mean arrival count from the mean clock arrival at the strip's registers, which the hand-off SDC names as a reference register of this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - clock
+     - input and output delay, max / min
+     - load
+   * - ingress streams
+     - func
+     - `ingN_clk` at the pin
+     - 900 / 0 ps
+     - 4 fF on `ingN_ready`
+   * - command and report streams
+     - func
+     - `clk` at the mean arrival
+     - 550 / 0 ps
+     - 10 fF
+   * - `scan_in`, `scan_out` (held by `scan_en` in func)
+     - func
+     - `clk` at the mean arrival
+     - 500 / 0 ps
+     - 10 fF
+   * - `tdi`, `tms`, `tdo`
+     - both
+     - `tck` at the mean arrival
+     - 6 / 0 ns
+     - 10 fF
+   * - every data port, `scan_en` included
+     - shift
+     - `clk` at the mean arrival, ingress ports against `ingN_clk`
+     - 3 / 0 ns
+     - 10 fF
+
+Inputs are driven by BUFx4_ASAP7_75t_L in the SDC. `test_mode` is static, and `scan_en` is 0 in func. Resets are bounded to one period of the clock they release into and have no hold check. In the first pass the east stream ports missed their budgets (setup -45 ps, hold -71 ps at FF, run s02), because their registers sit at the far end of the tree.
+
+Power
+-----
+
+Bump map
+~~~~~~~~
+
+Supply enters only through 28 landing pads of 20 um on M9, in two rows 50 um apart about the die's centre line. Along a row the pads are 50 um apart and alternate VDD and VSS, and the second row is offset by 25 um and starts with the other rail. `flow/pucch_top_bumps.toml` holds the map as sign-off uses it, written by `flow/bumps.py` from the die size, and its rows move with the die height.
+
+.. list-table:: Pad centres for the die of 700 x 135.81 um
+   :header-rows: 1
+
+   * - row
+     - y (um)
+     - VDD at x (um)
+     - VSS at x (um)
+   * - south
+     - 42.905
+     - 12.5, 112.5, 212.5, 312.5, 412.5, 512.5, 612.5
+     - 62.5, 162.5, 262.5, 362.5, 462.5, 562.5, 662.5
+   * - north
+     - 92.905
+     - 87.5, 187.5, 287.5, 387.5, 487.5, 587.5, 687.5
+     - 37.5, 137.5, 237.5, 337.5, 437.5, 537.5, 637.5
+
+M8 and M9 mesh
+~~~~~~~~~~~~~~
+
+M8 runs east and west and M9 north and south, both over the whole die. Each rail has a strap of 1.6 um every 5.4 um, 1.0 um from the other rail's strap, with the first VDD strap centred 2.0 um from the die's west edge (M9) and south edge (M8), so each layer is 29.6% metal per rail. An M9 strap of each rail runs under every pad of that rail. M8 lands on the partitions' M7 straps (0.544 um at a pitch of 10.8 um) and on the top's own M7 straps through V7, and V8 joins M8 and M9 at every crossing.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The macros have only a typical Liberty view, so every power and drop figure here is an estimate. The limit is 3% per rail at 1.25 times the peak workload's power, which is 2.4% at the workload itself, shared out as 0.6% to a partition from its M7 pins and 1.8% to the top from the bumps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at the workload
+     - at 1.25 times
+     - run
+   * - strip, sign-off power with each partition at its own run's power
+     - 131.9 mW (estimate)
+     - 164.9 mW (estimate)
+     - s02, s03
+   * - one partition, sign-off power, four SRAMs 11.5 mW of it
+     - 29.1 mW (estimate)
+     - 36.4 mW (estimate)
+     - s01
+   * - strip, the plan's workload used by the IR maps
+     - 160 mW, 229 mA at 0.70 V, 16.3 mA per VDD pad
+     - 200 mW, 286 mA, 20.4 mA per VDD pad
+     - plan
+   * - static drop of the top from the bumps, sign-off
+     - 0.989% (estimate)
+     -
+     - s03
+   * - static drop of the partition from its pins, sign-off
+     - 0.223% (estimate)
+     -
+     - s01
+   * - worst placement, partition and top summed (`u_head0` VDD)
+     - 1.458% (estimate)
+     - 1.822% (estimate)
+     - own check on s02's databases
+
+.. list-table:: Summed drop of each placement at 160 mW and 0.70 V, in percent (own check on s02's databases, estimates)
+   :header-rows: 1
+
+   * - placement
+     - VDD
+     - VDD at 1.25 times
+     - VSS
+     - VSS at 1.25 times
+   * - `u_head0`
+     - 1.458
+     - 1.822
+     - 1.048
+     - 1.309
+   * - `u_head1`
+     - 1.022
+     - 1.277
+     - 1.064
+     - 1.331
+   * - `u_head2`
+     - 0.977
+     - 1.222
+     - 0.998
+     - 1.247
+   * - `u_head3`
+     - 1.325
+     - 1.657
+     - 1.118
+     - 1.398
+
+The pictures of the four maps are in `doc/img/ir/`.
+
+Test
+----
+
+JTAG
+~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0001. `tdo` is driven from a falling-edge flop and is 0 outside Shift-IR and Shift-DR. `trst_n` resets the TAP at once, without a `tck` edge, and may be held low whenever JTAG is unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+   * - IDCODE
+     - 0x1
+     - 32 bits, 0x15A70001
+   * - MBIST_CTRL
+     - 0x8
+     - 5 bits, the engine mask: bits 3:0 heads 0 to 3, bit 4 the top. Update-DR stores it and a non-zero mask starts those engines.
+   * - MBIST_STATUS
+     - 0x9
+     - 11 bits, captured: bit 0 busy, bits 5:1 done and bits 10:6 fail, one bit per engine in mask order
+   * - BYPASS
+     - 0xF and every other code
+     - 1 bit
+
+BIST procedure
+~~~~~~~~~~~~~~
+
+Each engine runs March C- on its SRAMs at the speed of `clk`, and takes the SRAMs from the function while it runs. We run it on an idle detector:
+
+1. Keep `clk` running and `rst_n` high, and bring the TAP to Run-Test/Idle with `trst_n` released.
+2. Load MBIST_CTRL (0x8) into the instruction register, then shift the mask 0x1F (every engine) through the data register. Update-DR starts the engines.
+3. Wait at least 2,564 `clk` cycles, the length of one run, plus a few `tck` cycles for the start and the status to cross between the clocks.
+4. Load MBIST_STATUS (0x9) and read its 11 bits. A pass reads busy 0, done 0b11111 and fail 0 (0x03E).
+5. Write both configuration banks again before traffic, because the top's engine overwrites the block tables in the sum buffer.
+
+A start while any engine runs is dropped. `trst_n` stops every engine and clears the done bits, and keeps the fail bits. In run b02 this procedure passed on the synthesized netlists of the frozen RTL: a clean run read 0x03E, its done bits were seen 3,080 `clk` cycles after Update-DR with one poll every 320 cycles, and a stuck cell in any engine's macros set that engine's fail bit alone. The routed netlists have not been run.
+
+Scan
+~~~~
+
+The four partitions shift identical data from one set of scan inputs, and the top compacts their outputs. The broadcast and the compacted outputs pass one register stage at the west end, which is not in any chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top port
+     - carries
+     - chains and length (first pass)
+   * - `scan_in[7:0]`
+     - broadcast to `scan_in[7:0]` of all four heads
+     - 8 partition chains of 1,150 and 1,151 flops (run h12)
+   * - `scan_out[7:0]`
+     - the XOR of heads 0 to 2, chain by chain
+     - partition length + 2 cycles
+   * - `scan_out[15:8]`
+     - head 3 alone
+     - partition length + 2 cycles
+   * - `scan_in[11:8]` to `scan_out[19:16]`
+     - the top's own 4 chains
+     - 698 and 699 flops (run t07)
+
+Every hop of a chain is an SDFH, whose QN inverts, so an output repeats its input inverted when the chain's flop count is odd. With three identical copies the XOR of heads 0 to 2 equals one copy's response, so a fault in any one of them shows on `scan_out[7:0]`. A fault present at the same bit in exactly two of them cancels, and head 3 alone on `scan_out[15:8]` shows a fault common to every copy.
+
+Shift procedure:
+
+1. Hold `test_mode` at 1 for the whole test, `rst_n` and `ing0_rst_n` to `ing3_rst_n` at 1, and `trst_n` at 0.
+2. Run `clk` at 10 ns and set `scan_en` to 1.
+3. Shift 1,153 cycles to load or unload every chain, the longest partition chain plus the two stages at the west end.
+4. Set `scan_en` to 0 for the capture cycles, with `test_mode` still at 1.
+
+The scan shift simulation shifted all 28 chains of the first pass's routed databases, and a cut chain failed as it must (README, run s02). Capture has not been simulated and no test patterns have been generated. The chains of the next pass keep each clock domain together and are reordered along the clock tree, so their lengths must be taken from its `reports/scan_chains.txt`.
+
+Hand-off views
+--------------
+
+`make views` builds both levels to GDS and writes the views into `build/views` (`flow/views.mk`). `make check-views` reads every view back before it writes `manifest.sha256`, which holds the SHA-256 of each view file. `VIEW_HEAD` and `VIEW_TOP` can point the views at another pass's databases without rerunning any stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - holds
+     - corners and modes
+     - use
+   * - `pucch_top.gds`
+     - the strip's layout, with the partition's layout placed four times
+     - 
+     - chip assembly, DRC and LVS
+   * - `pucch_top.lef`
+     - the strip's abstract
+     - 
+     - chip floorplan and routing
+   * - `pucch_top_ss.lib`, `_tt.lib`, `_ff.lib`
+     - the strip's timing model
+     - SS (0.63 V, 100 C) for setup, FF (0.77 V, 0 C) for hold, TT (0.70 V, 25 C) for power and typical timing, all in func
+     - timing of the chip with the strip as one cell
+   * - `pucch_top.v`, `pucch_top_pg.v`
+     - the top's netlist, without and with supply pins
+     - 
+     - timing, simulation and LVS of the strip
+   * - `pucch_top.spef`
+     - the top's extracted parasitics
+     - every corner
+     - timing with `pucch_top.v`
+   * - `pucch_top_func.sdc`, `pucch_top_shift.sdc`
+     - the top's constraints of each mode
+     - func, shift
+     - timing the strip on its own netlist
+   * - `pucch_head.gds`, `.lef`, `_ss.lib`, `_tt.lib`, `_ff.lib`, `.v`, `_pg.v`, `.spef`, `_func.sdc`, `_shift.sdc`
+     - the same views of the partition, with the models that the top was built with
+     - as for the top
+     - flat timing of the strip and work inside it
+
+For flat timing we read both netlists, link `pucch_top`, and read `pucch_top.spef` and `pucch_head.spef` once per copy with `-path u_head0` to `-path u_head3`. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+
+Each SDC file is written by `write_sdc` after the level's own SDC has been read with the mode set, on the routed database with both corners and the extracted parasitics. A file per mode that sets the mode and sources the level's SDC would be shorter, but that SDC calls the sign-off command's helper for the mean clock arrival, which the chip team does not have, and it would pick its reference registers anew in every tool. The written file carries the resolved exceptions, case analysis and derates, and names the reference registers of this layout. It belongs to this netlist alone.
+
+Points to note in these views:
+
+- The timing models are written in func and carry no derates on the paths inside the level, because write_timing_model sets them aside. At the level above the SDC's 5% derate reaches the model's delay arcs but not its setup and hold arcs. Shift, and the derated inner paths, are timed on the netlists (the flat timing check).
+- A model holds only the late clock-to-output, so hold at the level above is judged against the late arrival. In run v01 this made hold at the partition's outputs 14 to 21 ps optimistic at SS and 8 to 12 ps at FF, and at the strip's outputs up to 36 ps at SS. The chip should time hold at the strip's outputs on the netlist, or add that margin.
+- The SRAM `fakeram_256x64` has no layout in the kit. Its cell is empty in both GDS files, and the chip must place the SRAM's own layout there before tape-out.
+- The top's GDS holds every standard cell that both levels use twice over, with identical shapes, because the stream reads the partition's GDS after the kit's. The geometry is the same as the partition's own stream (run v01), and the file is larger than it needs to be.
+- In func the top's SDC loses the bounds on `ing0_rst_n` to `ing3_rst_n`. Its scan chain section reuses the variable `heads` for the chain head pins, so the reset section's loop over the heads names no port (warning STA-0366), and those resets are left without a bound in `pucch_top_func.sdc`.
+
+.. list-table:: Checks of the views (run v01, first pass's databases)
+   :header-rows: 1
+
+   * - check
+     - reads
+     - result
+   * - LEF
+     - each LEF with the technology LEF in OpenROAD, against the level's netlist and `flow/settings.mk`
+     - both pass: outline, every port's pin on its edge and layer, VDD and VSS on M7 (partition) and M9 (top)
+   * - GDS
+     - each GDS in KLayout
+     - both pass: one top cell of the right name, the outline's extent, only the SRAM empty, the four partitions at their places R0 and equal in geometry to the partition's own stream
+   * - timing models
+     - each model in a wrapper against the routed netlist and SPEF at its corner in sta, func, no derates, clock drivers off
+     - pass at SS, TT and FF: 590 partition and 1,436 top port checks (setup and hold, rising and falling), largest difference 0.93 ps and 1.32 ps against a 3 ps margin
+   * - SDC
+     - each SDC on the hand-off netlist and SPEF at SS and FF in sta
+     - all four repeat the setup and hold WNS, TNS and endpoint count of the level's own SDC exactly
+
+Sign-off status
+---------------
+
+Nothing is signed off. Both levels of the frozen RTL still wait for their layout, and every check of that layout stays open in `signoff/pending` until a whole run passes. The first pass ran the sign-off command whole on both levels (runs s01 and s02) on RTL from before the freeze. The rows of `signoff/pending` stand as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - state
+   * - `pucch_head`: macros, grid, antenna, lvs, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, equiv, structure, gatesim
+     - passed in the first pass (s01). The kit has no antenna rules.
+   * - `pucch_head:placement`
+     - 49,421 cells at 63.0% in the first pass (h12), passed
+   * - `pucch_head:routing`
+     - 2 M4 spacing markers between abutting stacked SRAMs (s01), which now stand 2.16 um apart
+   * - `pucch_head:power`, `pucch_head:ir`
+     - 29.1 mW and 0.223% against 0.6% (s01)
+   * - `pucch_head:drc`
+     - no judged marker (s01)
+   * - `pucch_head:slack`
+     - setup +1.9 ps and func hold +2.9 ps, shift hold -487 ps at SS on chain hops (s01), which now get a repair of their own
+   * - `pucch_head:rtl`
+     - 310 next states differed where Yosys merged theta into the ROM (s01), now synthesized with `-nordff`
+   * - `pucch_head:crossings`
+     - the listed crossings passed on the first pass's netlist under their earlier names (s01)
+   * - `pucch_top`: macros, lvs, corners, parasitics, power, constrained, exceptions, equiv, structure
+     - passed in the first pass (s02)
+   * - `pucch_top:placement`
+     - 77.2% utilization in the first pass (t07), passed
+   * - `pucch_top:grid`, `pucch_top:ir`
+     - 174,262 supply pins of late cells were on no net (s02). Connected, the grid passed and the drop read 0.989% against 1.8% (s03).
+   * - `pucch_top:routing`
+     - 1 M4 spacing marker between stacked SRAMs (s02), which now stand 2.16 um apart
+   * - `pucch_top:antenna`
+     - the kit has no antenna rules
+   * - `pucch_top:drc`
+     - the row says that the first pass has no deck run yet, while the record of s02 lists the deck with no judged marker (273,534 markers in 18 rules that stock blocks also break)
+   * - `pucch_top:slack`
+     - setup -45 ps and hold -71 ps at the east stream ports, shift hold -191 ps on 82 chain hops (s02)
+   * - `pucch_top:clocks`
+     - port register clock spread 173 ps against 50 ps, one register clock pin at 295 ps of slew (s02)
+   * - `pucch_top:electrical`
+     - 50 pins over the 320 ps slew limit, 273 ports wired to partition pins with no buffer between (s02)
+   * - `pucch_top:sdc`
+     - TAP budgets were not taken from the mean arrival of `tck` (s02), now fixed in the SDC
+   * - `pucch_top:crossings`
+     - entries drafted from s02, not yet judged on a netlist
+   * - `pucch_top:rtl`, `pucch_top:gatesim`
+     - no netlist of the frozen RTL exists
+   * - `pucch_top:levels`, `pucch_head:record`, `pucch_top:record`
+     - no whole run of the frozen RTL has passed
+   * - `scan_shift_sim`
+     - passes on the first pass's routed databases, 28 chains, and the cut chain fails
+   * - `four_state_sim`
+     - the RTL passes; the first pass's netlists fail on the correlator's index, fixed in the frozen RTL
+   * - `flat_timing`
+     - passes on the first pass (func SS setup -91 ps in both the flat and the top's own view)
+   * - `ir_maps`
+     - passes on the first pass, worst placement `u_head0` VDD 1.458% (1.82% at 1.25 times)
+
+The rows of both levels also say that the frozen RTL is not laid out yet, except the record and levels rows, which wait for a whole run. The views of this note were checked on the first pass only (run v01), and the views of the release must be checked again with `make check-views`.

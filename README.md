@@ -62,7 +62,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | `make ci` | the test command (`.ci/run` calls it): bench, mutants and coverage on both levels, the partition through placement with its floorplan and constraint checks, and `signoff --early` on both levels |
 | `make place-head`, `make place-top` | each level through placement into `build/` |
 | `make route-head`, `make route-top` | each level through clock tree, routing, fill and GDS, with its views and picture |
-| `make views` | the hand-off views of both levels in `build/views` |
+| `make views` | the hand-off views of both levels in `build/views`, each read back and checked (`make check-views`) |
 | `make own-checks` | the project's checks on the routed databases: floorplan, flat timing, IR maps, scan shift, four-state simulation and memory BIST |
 | `make signoff` | every level from RTL to GDS, then the sign-off command on both and the project's checks (outside CI) |
 | `make cases` | regenerates `tests/cases` from the model |
@@ -81,5 +81,5 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, stream and the project's physical checks |
 | `checks/` | scan shift, four-state and memory BIST simulations |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`) |
-| `doc/` | the plan (specification, floorplan and clocking), the interface and the design review |
+| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review and the integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
