@@ -382,7 +382,7 @@ Hand-off views
 
 For flat timing we read both netlists, link `pucch_top`, and read `pucch_top.spef` and `pucch_head.spef` once per copy with `-path u_head0` to `-path u_head3`. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 
-Each SDC file is written by `write_sdc` after the level's own SDC has been read with the mode set, on the routed database with both corners and the extracted parasitics. A file per mode that sets the mode and sources the level's SDC would be shorter, but that SDC calls the sign-off command's helper for the mean clock arrival, which the chip team does not have, and it would pick its reference registers anew in every tool. The written file carries the resolved exceptions, case analysis and derates, and names the reference registers of this layout. It belongs to this netlist alone.
+Each SDC file is written by `write_sdc` after the level's own SDC has been read with the mode set, on the routed database with both corners and the extracted parasitics. A file per mode that sets the mode and sources the level's SDC would be shorter, but that SDC sources the sign-off command's own Tcl for the mean clock arrival, which the chip team does not have, and it would pick its reference registers anew in every tool. The written file carries the resolved exceptions, case analysis and derates, and names the reference registers of this layout. It belongs to this netlist alone.
 
 Points to note in these views:
 

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/platform.tcl
 # The level's SDC is read once per mode on the routed database, with both
 # corners and the extracted parasitics, and written out whole. The file then
 # carries the mode's own constraints, the registers that the port budgets count
-# from in this layout, and no call to the sign-off command's helpers.
+# from in this layout, and nothing from the sign-off command's own Tcl.
 set mode $::env(VIEW_MODE)
 set ::clock_tree_built 1
 read_db $::env(OUT)/final.odb
