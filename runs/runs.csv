@@ -31,3 +31,5 @@ s03,89f7fc0,pucch_top,signoff,,,,,,,,grid power and ir on t07 with late cells co
 c03,f7373f2,both,ci,,,,,,,,fresh clone with an empty HOME: make -j 3 ci passes in 11.3 min with coverage at both levels; top mutants 26/30 and 18/20, partition 27/30 and 18/20; coverage top 99.8/99.7%, partition 100%
 b02,70a8b7f,both,bist,,,,,,,,memory BIST of all 19 macros through the TAP on the synthesized netlists: fault-free, one stuck cell per run in 4 head and 3 top macros, trst_n abort with and without a fault; 10 of 10 pass in 4.9 min; routed h12/t07 netlists fail only on tdo at trst_n (older RTL)
 v01,ebcfa8a,both,views,,,,,,,,views of the first pass (h12 and t07) read back: LEF sides and layers pass; GDS top cells and the four partition copies pass; models within 1.32 ps of the routed netlists on 590 and 1436 port checks at SS TT and FF; SDC per mode repeats the figures; h12 models lack scan_in arcs
+h13,09ce189,pucch_head,final,0.003,0.000,0.005,0,0,10576.1,52592,frozen RTL; chains by domain and reordered by clock leaf; shift hold repair 580 buffers at 528 endpoints (first pass trial 8957); func hold 4182 buffers
+s04,09ce189,pucch_head,signoff,0.00594,0.000,-0.016891,,0,,50726,frozen partition h13: all layout checks pass except shift hold -16.9 ps on 2 endpoints; rtl 200 lane registers differ; gatesim fails on an undriven bench rst_n; IR 0.526% at 28.4 mW; mutants 90/90%
