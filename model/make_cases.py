@@ -183,6 +183,14 @@ def small_h2_late_case():
     return Case("small_h2_late", 202, slots, small_initial(), notes, stimulus="small")
 
 
+def small_h23_out_case():
+    slots = small_slots()
+    slots[0].invalid = (2, 3)
+    notes = ["head 2 is held in the middle of slot 0 and head 3 skips it, so DEADLINE starts the"
+             " search of slot 0 with heads 0 and 1"]
+    return Case("small_h23_out", 202, slots, small_initial(), notes, stimulus="small")
+
+
 def cfgchange_case():
     rng = random.Random(303)
     slots = []
@@ -381,7 +389,7 @@ def unconfigured_case():
     return Case("unconfigured", 808, slots, small_initial(), notes, (1, 2))
 
 
-CASES = (workload_case, small_case, small_h1_out_case, small_h2_late_case,
+CASES = (workload_case, small_case, small_h1_out_case, small_h2_late_case, small_h23_out_case,
          cfgchange_case, random_case, overflow_case, rejected_case, covers_case, resync_case,
          unconfigured_case)
 
