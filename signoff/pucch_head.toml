@@ -86,7 +86,7 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [[coverage.exclude]]
 module = "mbist"
 text = ["if (check_2 & (|mismatch)) begin"]
-reason = "the fail flag rises only on a read that differs from the word written, which a fault-free memory model never returns, and the bench may not reach inside the design to inject a fault"
+reason = "the fail flag rises only on a read that differs from the word written. The bench and coverage runs take the kit's behavioural fakeram_256x64, which writes whole words and has no define or plusarg that injects a fault, and the bench may not reach inside the design. The flag is reached by the netlist BIST simulation (make bist-sim), whose SRAM model plants a stuck cell from plusargs and in which each engine's fail bit rises for a fault in its own macros"
 
 [[coverage.exclude]]
 module = "corr_phase"
