@@ -28,6 +28,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# Map the arrays to word registers before synth. Its memory passes drop constant
+# bits and join the words into one, and the flops were then named by their place
+# in the joined word (product[0][19]_reg held product[0][20] in every lane), so
+# the register match with the RTL paired the wrong bits.
+memory_map
+
 # GENERIC SYNTHESIS
 # No adder map and no ABC here: the FA/HA cells of the kit made the carry chains
 # slower than the gates ABC picks once it sees the clock period.
