@@ -112,3 +112,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - The sequencer keeps a record for each slot number modulo 4 from the slot's start until its search starts. A report goes to the slot that the head last started with that bank, and slots are searched and reported in slot order. One `DEADLINE` counter times the slot next in order.
      - `+test=mbist` (slot-end reports of slots 2 to 5 after the start guard). It failed before the fix, with the report of slot 5 where that of slot 3 was expected.
+   * - R21
+     - Since R19 the core's reset synchronizer takes three `clk` edges to assert the reset. Gate-level runs start every flop at random, so the port checks of `sum_buf` judged the sum buffer's ports on those first edges, before any reset had reached them, and stopped every run (sign-off run s04).
+     - low
+     - The port checks of `sum_buf` act only once the block has seen its reset. The checks are simulation code, so the netlists do not change.
+     - gate-level runs of the sign-off command; the RTL with random start (Verilator, `--x-initial unique`) failed the same way before the change and passes after it

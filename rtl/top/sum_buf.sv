@@ -103,8 +103,14 @@ module sum_buf (
   end
 
   // PORT CHECKS
+  // Judged once a reset has reached this block. The synchronizer takes three edges
+  // to assert it, and a gate-level run starts every flop at random.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
       assert (!(wr_en && rd_en && wr_bank == rd_bank));
       assert (!(tab_wr && rd_en && tab_bank == rd_bank));
       assert (!(tab_wr && wr_en && tab_bank == wr_bank));
