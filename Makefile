@@ -130,10 +130,12 @@ $(1)/cts.odb: $(1)/cts.sha
 	$$($(2)_ENV) $$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(1)/logs/cts_repair.log
 	$$($(2)_ENV) HOLD_STAGE=cts $$(OPENROAD) flow/hold_shift.tcl $$(LOG)
 
-$(1)/route.sha: $(1)/cts.odb flow/route.tcl FORCE
+$(1)/route.sha: $(1)/cts.odb flow/route.tcl flow/hold_shift.tcl flow/droute.tcl FORCE
 	@$$(STAMP) $$(call values,$$(ROUTE_SETTINGS))
 $(1)/routed.odb: $(1)/route.sha
-	$$($(2)_ENV) $$(OPENROAD) flow/route.tcl $$(LOG)
+	$$($(2)_ENV) $$(OPENROAD) flow/route.tcl 2>&1 | tee $(1)/logs/grt.log
+	$$($(2)_ENV) HOLD_STAGE=grt $$(OPENROAD) flow/hold_shift.tcl 2>&1 | tee $(1)/logs/shift_hold_grt.log
+	$$($(2)_ENV) $$(OPENROAD) flow/droute.tcl $$(LOG)
 
 $(1)/final.sha: $(1)/routed.odb flow/finish.tcl FORCE
 	@$$(STAMP) $$(call values,$$(FINISH_SETTINGS))

@@ -34,9 +34,3 @@ estimate_parasitics -global_routing
 write_timing_reports $reports grt
 write_summary $reports/grt_summary.txt grt
 write_stage grt
-
-# DETAILED ROUTE
-set_thread_count $::env(THREADS)
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/antenna.rpt
-write_stage routed
