@@ -31,7 +31,7 @@ TOP_GRID       = M5_PITCH M6_PITCH TOP_M7_PITCH BUMP_STRAP MACRO_HALO
 
 HEAD_ENV = FLOW_DIR=flow TOP=pucch_head OUT=$(HEAD) SDC=constraints/pucch_head.sdc \
            SCAN_CHAINS=8 SCAN_IN_FIRST=0 SCAN_OUT_FIRST=0 SIGNAL_LAYERS=$(HEAD_SIGNAL_LAYERS) CLOCK_LAYERS=$(HEAD_CLOCK_LAYERS) \
-           DPL_DISPLACEMENT="$(HEAD_DISPLACEMENT)"
+           DPL_DISPLACEMENT="$(HEAD_DISPLACEMENT)" PIN_FILE=$(HEAD_PIN_FILE)
 TOP_ENV  = FLOW_DIR=flow TOP=pucch_top OUT=$(TOP) SDC=constraints/pucch_top.sdc \
            SCAN_CHAINS=4 SCAN_IN_FIRST=8 SCAN_OUT_FIRST=16 SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) \
            DPL_DISPLACEMENT="$(TOP_DISPLACEMENT)" \
@@ -65,7 +65,7 @@ $(HEAD)/pdn.sha: $(HEAD)/floorplan.odb flow/pdn_head.tcl FORCE
 $(HEAD)/pdn.odb: $(HEAD)/pdn.sha
 	$(HEAD_ENV) $(OPENROAD) flow/pdn_head.tcl $(LOG)
 
-$(HEAD)/place.sha: $(HEAD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/pucch_head.sdc FORCE
+$(HEAD)/place.sha: $(HEAD)/pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/pucch_head.sdc $(HEAD_PIN_FILE) FORCE
 	@$(STAMP) $(call values,$(PLACE_SETTINGS) HEAD_SIGNAL_LAYERS HEAD_CLOCK_LAYERS)
 $(HEAD)/placed.odb: $(HEAD)/place.sha
 	$(HEAD_ENV) $(OPENROAD) flow/place.tcl $(LOG)

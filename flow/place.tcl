@@ -10,11 +10,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # PINS
 # The partition's pins follow its cells: a first placement without them, then
-# the pins, then the real placement.
+# the pins, then the real placement. Once the top is built around an assignment,
+# the partition keeps it from its pin file, so that a new netlist moves no pin.
 if {$level eq "pucch_head"} {
-    global_placement -skip_io -density $::env(PLACE_DENSITY)
-    head_pin_constraints $::env(HEAD_WIDTH)
-    head_place_pins
+    if {[info exists ::env(PIN_FILE)] && $::env(PIN_FILE) ne ""} {
+        source $::env(PIN_FILE)
+    } else {
+        global_placement -skip_io -density $::env(PLACE_DENSITY)
+        head_pin_constraints $::env(HEAD_WIDTH)
+        head_place_pins
+    }
 }
 
 # GLOBAL PLACEMENT

@@ -44,6 +44,8 @@ export HEAD_HEIGHT       := 121.5
 export MACRO_HALO        := 1.08
 export PIN_STRIP         := 4.0
 export TAP_DISTANCE      := 25
+# Pin assignment of the partition, kept since run h13 (flow/freeze_pins.py)
+HEAD_PIN_FILE            := flow/pucch_head_pins.tcl
 
 # The strip, west to east: end channel, u_head0, u_head1, top region, u_head2,
 # u_head3, end channel, above a 12 um south channel and below a 2 um margin.
