@@ -104,11 +104,11 @@ set_output_delay {*}$tap_clock -min 0 [get_ports tdo]
 # registers' mean clock arrival, so only the hops between flops get the bound.
 set scan_inputs [get_pins -quiet */SI]
 if {$mode eq "func" && [llength $scan_inputs]} {
-    set heads {}
+    set chain_heads {}
     foreach pin [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] {
-        lappend heads [get_full_name $pin]
+        lappend chain_heads [get_full_name $pin]
     }
-    set hops [lmap pin $scan_inputs {expr {[get_full_name $pin] in $heads ? [continue] : $pin}}]
+    set hops [lmap pin $scan_inputs {expr {[get_full_name $pin] in $chain_heads ? [continue] : $pin}}]
     set_max_delay 1000 -ignore_clock_latency -to $hops
     set_false_path -hold -to $hops
 }
