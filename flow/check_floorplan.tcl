@@ -70,7 +70,7 @@ set bump_step 25.0
 set channel_max 12.0
 set end_channel_min 8.0
 set south_channel_min 12.0
-set north_margin_min 2.0
+set north_margin_min 6.0
 if {$level ne "pucch_head"} {
     puts [format "aspect %.3f, length %.3f um against five heights %.3f um" [expr {$width / $height}] $width [expr {5 * $height}]]
     if {abs($width - 5 * $height) > $bump_step} {
@@ -113,6 +113,23 @@ if {$level ne "pucch_head"} {
             if {$south < $south_channel_min - 0.001 || $height - $north < $north_margin_min - 0.001} {
                 fail [format "%s from y %.3f to %.3f um leaves no %.0f um south channel or %.0f um north margin" \
                     $name $south $north $south_channel_min $north_margin_min]
+            }
+        }
+        # The ingress port buffers need rows in the north margin above every
+        # partition, clear of its halo.
+        set halo [setting MACRO_HALO]
+        foreach span [concat [lrange $spans 0 1] [lrange $spans 3 4]] {
+            lassign $span name west south east north
+            set rows 0
+            foreach row [$block getRows] {
+                set box [$row getBBox]
+                if {[um [$box yMin]] >= $north + $halo - 0.001 && [um [$box xMin]] <= $west && [um [$box xMax]] >= $east} {
+                    incr rows
+                }
+            }
+            puts "north margin above $name: $rows rows"
+            if {$rows == 0} {
+                fail "no row in the north margin above $name for its ingress port buffers"
             }
         }
         lassign $region region_west region_south region_east region_north

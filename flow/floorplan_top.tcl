@@ -6,12 +6,12 @@ read_timing
 read_constraints
 
 # OUTLINE
-# The core ends at the partitions' north edge: the 2 um margin above them carries
-# the ingress pins' wires and no cells, whose grid there would be slivers.
+# The core stops one row short of the south and north edges, where pdngen would
+# drop the follow-pins' vias. Above the partitions the north margin keeps 18
+# rows outside their halos for the ingress port buffers.
 set width $::env(DIE_WIDTH)
 set height $::env(DIE_HEIGHT)
-set core_top [expr {$::env(HEAD_Y) + $::env(HEAD_HEIGHT)}]
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0.27 $width $core_top" -site asap7sc7p5t
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0.27 $width [expr {$height - 0.27}]" -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # PARTITIONS

@@ -43,9 +43,10 @@ export PIN_STRIP         := 4.0
 export TAP_DISTANCE      := 25
 
 # The strip, west to east: end channel, u_head0, u_head1, top region, u_head2,
-# u_head3, end channel, above a 12 um south channel and below a 2 um margin.
+# u_head3, end channel, above a 12 um south channel and below a 6 um north
+# margin whose rows hold the ingress port buffers. 518 rows high.
 export DIE_WIDTH  := 700
-export DIE_HEIGHT := 135.81
+export DIE_HEIGHT := 139.86
 export HEAD_X     := 8.064 155.328 406.656 553.92
 export HEAD_Y     := 12.15
 export TOP_REGION := 302.592 12.15 397.2 133.65
