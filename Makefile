@@ -26,7 +26,7 @@ OR_SETTINGS    = THREADS TECH_LEF CELL_LEFS SRAM_LEF SLOW_LIBS SRAM_LIB
 HEAD_FLOORPLAN = HEAD_WIDTH HEAD_HEIGHT MACRO_HALO PIN_STRIP TAP_DISTANCE
 HEAD_GRID      = M5_PITCH M6_PITCH M7_PITCH MACRO_M5_PITCH MACRO_M5_STRAPS MACRO_PIN_CLEAR MACRO_HALO
 PLACE_SETTINGS = PLACE_DENSITY DONT_USE TIE_HI TIE_LO
-TOP_FLOORPLAN  = DIE_WIDTH DIE_HEIGHT HEAD_X HEAD_Y HEAD_HEIGHT TOP_REGION MACRO_HALO PIN_STRIP TAP_DISTANCE
+TOP_FLOORPLAN  = DIE_WIDTH DIE_HEIGHT HEAD_X HEAD_Y HEAD_HEIGHT TOP_REGION END_PIN_SPAN MACRO_HALO PIN_STRIP TAP_DISTANCE
 TOP_GRID       = M5_PITCH M6_PITCH TOP_M7_PITCH BUMP_STRAP MACRO_HALO
 
 HEAD_ENV = FLOW_DIR=flow TOP=pucch_head OUT=$(HEAD) SDC=constraints/pucch_head.sdc \
@@ -106,8 +106,8 @@ $(TOP)/pdn.sha: $(TOP)/floorplan.odb flow/pdn_top.tcl FORCE
 $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	$(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl $(LOG)
 
-$(TOP)/place.sha: $(TOP)/pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/pucch_top.sdc FORCE
-	@$(STAMP) $(call values,$(PLACE_SETTINGS) TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS)
+$(TOP)/place.sha: $(TOP)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/channels_top.tcl constraints/pucch_top.sdc FORCE
+	@$(STAMP) $(call values,$(PLACE_SETTINGS) TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_REGION END_PIN_SPAN)
 $(TOP)/placed.odb: $(TOP)/place.sha
 	$(TOP_ENV) $(OPENROAD) flow/place.tcl $(LOG)
 $(TOP)/placed.png: $(TOP)/placed.odb flow/image.tcl

@@ -25,7 +25,9 @@ proc head_place_pins {} {
 # TOP
 # Each head's ingress pins stand on the north edge straight above the head's own,
 # clk and rst_n above the top region, the streams on the east end, and JTAG and
-# scan on the west end.
+# scan on the west end. The end pins keep to the height of the south channel,
+# on M4 and M6, so that their wires never cross a partition. clk enters at the
+# west end of the top region, above the split of the partitions' clock trunk.
 proc top_pin_constraints {region_west region_east} {
     set block [ord::get_db_block]
     foreach head {0 1 2 3} {
@@ -34,13 +36,15 @@ proc top_pin_constraints {region_west region_east} {
         set_io_pin_constraint -pin_names [get_ports ing${head}_*] \
             -region top:[expr {$middle - 14}]-[expr {$middle + 14}]
     }
-    set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:$region_west-$region_east
-    set_io_pin_constraint -pin_names [get_ports {cmd_* rpt_*}] -region right:*
+    set end_top $::env(END_PIN_SPAN)
+    set_io_pin_constraint -pin_names [get_ports clk] -region top:$region_west-[expr {$region_west + 4}]
+    set_io_pin_constraint -pin_names [get_ports rst_n] -region top:$region_west-$region_east
+    set_io_pin_constraint -pin_names [get_ports {cmd_* rpt_*}] -region right:0-$end_top
     set_io_pin_constraint -pin_names [get_ports {tck tms tdi tdo trst_n test_mode scan_en scan_in[*] scan_out[*]}] \
-        -region left:*
+        -region left:0-$end_top
 }
 
 proc top_place_pins {} {
-    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 3 -min_distance 2 -min_distance_in_tracks \
+    place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 0.5 -min_distance 2 -min_distance_in_tracks \
         -exclude bottom:*
 }

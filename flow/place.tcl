@@ -17,29 +17,38 @@ if {$level eq "pucch_head"} {
     head_place_pins
 }
 
+# CHANNEL PLAN
+# At the top the channel registers go into the south channel first, and global
+# placement keeps out of the narrow channels and the north margin.
+if {$level eq "pucch_top"} {
+    source $::env(FLOW_DIR)/channels_top.tcl
+    lassign $::env(TOP_REGION) region_west - region_east
+    set channel_registers [place_channel_registers $region_west $region_east]
+    set guards [guard_narrow_areas $::env(END_PIN_SPAN)]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+if {$level eq "pucch_top"} {
+    release_guards $guards
+    release_registers $channel_registers
+}
 
 # SCAN CHAINS
 stitch_scan $::env(SCAN_CHAINS) $::env(SCAN_IN_FIRST) $::env(SCAN_OUT_FIRST) $reports/scan_chains.txt
 
 # REPAIR
-# A top port wired straight to a partition pin keeps no buffer of its own: the
-# partition buffers the pin, and the 2 um north margin has no rows for one.
+# Every port gets a buffer, the top's ingress ports too, whose buffers sit in the
+# north margin above their partition. Release scan_en and test_mode from case
+# analysis while the ports are buffered and the nets repaired. The resizer leaves
+# a constant net alone, so scan_en would otherwise keep its 9,000 loads on one
+# unbuffered net.
 estimate_parasitics -placement
-set direct [direct_block_nets]
-if {[llength $direct]} {
-    set_dont_touch $direct
-}
-
-# Release scan_en and test_mode from case analysis while the ports are buffered
-# and the nets repaired. The resizer leaves a constant net alone, so scan_en would
-# otherwise keep its 9,000 loads on one unbuffered net.
 set held [get_ports {scan_en test_mode}]
 unset_case_analysis $held
 buffer_ports
-if {[llength $direct]} {
-    unset_dont_touch $direct
+if {$level eq "pucch_top"} {
+    insert_gateways 10 BUFx4_ASAP7_75t_L
 }
 repair_design
 set_case_analysis 0 $held
@@ -53,6 +62,9 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 
 # DETAILED PLACEMENT
+if {$level eq "pucch_top"} {
+    report_cells_over_partitions $reports/place_over_partitions.txt
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

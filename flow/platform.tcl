@@ -86,9 +86,9 @@ proc load_built {odb} {
     set_propagated_clock [all_clocks]
 }
 
-# Top ports wired straight to a partition pin. They keep no buffer of their own:
-# the partition buffers the pin, and over the 2 um north margin a repair buffer
-# has no row within reach.
+# Top nets from a port straight to a partition pin. Placement buffers every port
+# that switches, so from the tree on these are the ingress clocks alone, which go
+# straight to their partition's ing_clk pin and stay out of every repair.
 proc direct_block_nets {} {
     set direct {}
     foreach bterm [[ord::get_db_block] getBTerms] {

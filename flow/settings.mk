@@ -50,6 +50,8 @@ export DIE_HEIGHT := 139.86
 export HEAD_X     := 8.064 155.328 406.656 553.92
 export HEAD_Y     := 12.15
 export TOP_REGION := 302.592 12.15 397.2 133.65
+# The end pins and the logic beside them keep within the south channel's height.
+export END_PIN_SPAN := 11
 
 # POWER GRID
 export M5_PITCH        := 2.7
@@ -76,10 +78,10 @@ export CTS_BUFS             := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7
 export HOLD_MARGIN          := 10
 
 # LEGALIZATION
-# Repair buffers on the top's long nets can land over a partition or in a full
-# channel, up to 90 um from free rows, so the top's legalizer may move a cell further.
+# Both levels keep the legalizer's usual reach. At the top, the channel plan keeps
+# repair buffers off the partitions, so none lands far from a row.
 HEAD_DISPLACEMENT := 27 27
-TOP_DISPLACEMENT  := 200 130
+TOP_DISPLACEMENT  := 27 27
 
 # ROUTING
 export ROUTE_ADJUST := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
