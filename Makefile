@@ -114,23 +114,24 @@ $(TOP)/placed.png: $(TOP)/placed.odb flow/image.tcl
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > /dev/null 2>&1
 
 # LAYOUT
-# Tree, routing, fill and stream, the same scripts at both levels.
-CTS_SETTINGS   = CTS_ROOT_BUF CTS_BUFS HOLD_MARGIN FAST_LIBS HEAD_DISPLACEMENT TOP_DISPLACEMENT
-ROUTE_SETTINGS = ROUTE_ADJUST HOLD_MARGIN HEAD_DISPLACEMENT TOP_DISPLACEMENT
+# Tree, routing, fill and stream, the same scripts at both levels but for the
+# tree, which the top builds from its own script.
+CTS_SETTINGS   = CTS_ROOT_BUF CTS_BUFS HOLD_MARGIN FAST_LIBS
+ROUTE_SETTINGS = ROUTE_ADJUST HOLD_MARGIN
 FINISH_SETTINGS = FILL_CELLS
 GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 define layout_stages
-$(1)/cts.sha: $(1)/placed.odb flow/cts.tcl flow/cts_repair.tcl flow/hold_shift.tcl flow/platform.tcl $(3) FORCE
+$(1)/cts.sha: $(1)/placed.odb $(7) flow/cts_repair.tcl flow/hold_shift.tcl flow/platform.tcl $(3) FORCE
 	@$$(STAMP) $$(call values,$$(CTS_SETTINGS) $(4))
 $(1)/cts.odb: $(1)/cts.sha
-	$$($(2)_ENV) $$(OPENROAD) flow/cts.tcl 2>&1 | tee $(1)/logs/tree.log
+	$$($(2)_ENV) $$(OPENROAD) $(7) 2>&1 | tee $(1)/logs/tree.log
 	$$($(2)_ENV) $$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(1)/logs/cts_repair.log
 	$$($(2)_ENV) HOLD_STAGE=cts $$(OPENROAD) flow/hold_shift.tcl $$(LOG)
 
 $(1)/route.sha: $(1)/cts.odb flow/route.tcl FORCE
-	@$$(STAMP) $$(call values,$$(ROUTE_SETTINGS))
+	@$$(STAMP) $$(call values,$$(ROUTE_SETTINGS) $(4))
 $(1)/routed.odb: $(1)/route.sha
 	$$($(2)_ENV) $$(OPENROAD) flow/route.tcl $$(LOG)
 
@@ -146,8 +147,8 @@ $(1)/final.gds: $(1)/final.odb flow/gds.py $(5)
 endef
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-$(eval $(call layout_stages,$(HEAD),HEAD,constraints/pucch_head.sdc,HEAD_CLOCK_LAYERS,,))
-$(eval $(call layout_stages,$(TOP),TOP,constraints/pucch_top.sdc $(HEAD)/pucch_head_ff.lib,TOP_CLOCK_LAYERS,$(HEAD)/final.gds,$(HEAD)/pucch_head.lef))
+$(eval $(call layout_stages,$(HEAD),HEAD,constraints/pucch_head.sdc,HEAD_CLOCK_LAYERS HEAD_DISPLACEMENT,,,flow/cts.tcl))
+$(eval $(call layout_stages,$(TOP),TOP,constraints/pucch_top.sdc $(HEAD)/pucch_head_ff.lib flow/channels_top.tcl,TOP_CLOCK_LAYERS TOP_DISPLACEMENT,$(HEAD)/final.gds,$(HEAD)/pucch_head.lef,flow/cts_top.tcl))
 
 route-head: $(HEAD)/final.gds abstract-head $(HEAD)/final.png
 route-top: $(TOP)/final.gds $(TOP)/pucch_top.lef $(TOP)/final.png
