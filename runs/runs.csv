@@ -29,3 +29,4 @@ t07,89f7fc0,pucch_top,final,-0.054,-1.109,-0.061,0,1,72030.8,109130,first full p
 s02,89f7fc0,pucch_top,signoff,-0.045,,-0.191,,1,,,whole sign-off of t07: supplies of late cells unconnected; stream port registers late on the tree (setup -45 ps, hold -71 ps, port skew 173 ps); shift hold -191 ps; 273 unbuffered direct ports; TAP budgets; crossings unlisted
 s03,89f7fc0,pucch_top,signoff,,,,,,,,grid power and ir on t07 with late cells connected: ir 0.989% against 1.8% at 131.9 mW
 c03,f7373f2,both,ci,,,,,,,,fresh clone with an empty HOME: make -j 3 ci passes in 11.3 min with coverage at both levels; top mutants 26/30 and 18/20, partition 27/30 and 18/20; coverage top 99.8/99.7%, partition 100%
+t08,0153fcd,pucch_top,place,0.015,0.000,0.006,,,72022.5,18590,frozen RTL on the first pass views; die 700 x 139.86 with an 18-row north margin; channel registers placed in the south channel; 7 turn buffers and no net across a partition; 374 port buffers; largest legalization move 2.4 um at a 27 um reach (first pass 68.9 um at 200 um)
