@@ -44,8 +44,9 @@ foreach {corner lib} [list ss $::env(BLOCK_LIBS) ff $::env(BLOCK_FAST_LIBS)] {
 
 # SINKS
 # The SRAMs come off the clock and join the nearest leaf of the register tree
-# once it is built; the tree builder would give them a macro tree of their own
-# and clock them well ahead of the flops.
+# once it is built, through a buffer of their own beside the pin; the tree
+# builder would give them a macro tree of their own and clock them well ahead of
+# the flops.
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -81,8 +82,38 @@ foreach iterm [$clock_net getITerms] {
 set partitions [lsort -command {apply {{a b} {
     expr {[lindex [center [list $a]] 0] < [lindex [center [list $b]] 0] ? -1 : 1}
 }}} $partitions]
+
+# The channel registers west and east of the column stand in a few compact
+# blocks (the channel stages and the end registers), far apart. Each block is a
+# group of its own, cut where two registers lie more than 20 um apart, so that no
+# leaf spans two blocks.
+proc blocks {sinks side} {
+    set sorted [lsort -real -index 0 [lmap iterm $sinks {list [lindex [center [list $iterm]] 0] $iterm}]]
+    set found {}
+    set current {}
+    set last {}
+    foreach item $sorted {
+        lassign $item x iterm
+        if {$last ne "" && $x - $last > 20.0} {
+            lappend found $current
+            set current {}
+        }
+        lappend current $iterm
+        set last $x
+    }
+    lappend found $current
+    set named {}
+    foreach block $found index [lsearch -all $found *] {
+        dict set named $side$index $block
+    }
+    return $named
+}
+
+set side_groups [dict merge [blocks [dict get $groups west] west] [blocks [dict get $groups east] east]]
+set groups [dict merge [dict create column [dict get $groups column]] $side_groups]
 dict for {group sinks} $groups {
-    puts "$group registers: [llength $sinks]"
+    lassign [center $sinks] x y
+    puts [format "%s registers: %d around x %.1f um" $group [llength $sinks] $x]
 }
 
 # TRUNK
@@ -128,13 +159,15 @@ set pin_x [lmap iterm $partitions {lindex [center [list $iterm]] 0}]
 set west_middle [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
 set east_middle [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]
 set split [list [expr {($west_middle + $east_middle) / 2.0}] $lane_y]
-set rest [concat $partitions [dict get $groups west] [dict get $groups east]]
+set west_sinks [concat {*}[lmap {group sinks} $side_groups {expr {[string match west* $group] ? $sinks : [continue]}}]]
+set east_sinks [concat {*}[lmap {group sinks} $side_groups {expr {[string match east* $group] ? $sinks : [continue]}}]]
+set rest [concat $partitions $west_sinks $east_sinks]
 lay_trunk $rest [steps $root $split $step] $trunk_buffer clk_drop
 
-set west_loads [concat [lrange $partitions 0 1] [dict get $groups west]]
-set east_loads [concat [lrange $partitions 2 3] [dict get $groups east]]
-lay_trunk $west_loads [steps $split [list $west_middle $lane_y] $step] $trunk_buffer clk_trunk_west
-lay_trunk $east_loads [steps $split [list $east_middle $lane_y] $step] $trunk_buffer clk_trunk_east
+lay_trunk [concat [lrange $partitions 0 1] $west_sinks] [steps $split [list $west_middle $lane_y] $step] \
+    $trunk_buffer clk_trunk_west
+lay_trunk [concat [lrange $partitions 2 3] $east_sinks] [steps $split [list $east_middle $lane_y] $step] \
+    $trunk_buffer clk_trunk_east
 
 # Each partition pin gets a buffer of its own in the channel below it.
 set partition_nets {}
@@ -145,11 +178,15 @@ foreach iterm $partitions head {0 1 2 3} {
         $trunk_buffer clk_head$head]
 }
 
-# Channel registers west and east of the column, from the middles of the trunk.
-set west_net [lay_trunk [dict get $groups west] [steps [list $west_middle $lane_y] [center [dict get $groups west]] $step] \
-    $trunk_buffer clk_west]
-set east_net [lay_trunk [dict get $groups east] [steps [list $east_middle $lane_y] [center [dict get $groups east]] $step] \
-    $trunk_buffer clk_east]
+# Each block of channel registers west and east of the column gets a branch from
+# the middle of its side, along the channel and up to the block.
+set branches [dict create column [list $column_net] partitions $partition_nets]
+dict for {group sinks} $side_groups {
+    set middle [expr {[string match west* $group] ? $west_middle : $east_middle}]
+    lassign [center $sinks] x y
+    set path [concat [steps [list $middle $lane_y] [list $x $lane_y] $step] [list [list $x $y]]]
+    dict set branches $group [list [lay_trunk $sinks $path $trunk_buffer clk_$group]]
+}
 
 # TCK
 # From the west end along the channel, then up into the column to the TAP.
@@ -169,7 +206,13 @@ set tck_net [lay_trunk $tck_sinks [concat [list $tck_port] [steps $tck_port $tck
 # LEAVES
 # The tree builder clusters each group's registers under the buffers above.
 # Dummy loads are left out, as in the partition's tree.
-clock_tree_synthesis -clk_nets [list [get_name $column_net] [get_name $west_net] [get_name $east_net] [get_name $tck_net]] \
+set leaf_roots [list [get_name $column_net] [get_name $tck_net]]
+dict for {group sinks} $side_groups {
+    if {[llength $sinks] > 1} {
+        lappend leaf_roots [get_name [lindex [dict get $branches $group] 0]]
+    }
+}
+clock_tree_synthesis -clk_nets $leaf_roots \
     -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFS) -sink_clustering_enable -repair_clock_nets \
     -dont_use_dummy_load
 
@@ -215,7 +258,13 @@ foreach inst $srams {
         }
     }
     [$inst findITerm clk] connect $best
-    puts "sram [$inst getName] on [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+    set pin [get_pins "[$inst getName]/clk"]
+    set box [$inst getBBox]
+    set outside [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 2.5 : -2.5}]
+    insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$best getName]] -load_pins $pin \
+        -location [list [format %.3f [expr {$x / 1000.0 + $outside}]] [format %.3f [expr {$y / 1000.0}]]] \
+        -buffer_name clk_sram -net_name clk_sram
+    puts "sram [$inst getName] on [$best getName] through its own buffer, leaf driver [expr {$best_distance / 1000.0}] um away"
 }
 
 # BALANCE
@@ -260,8 +309,6 @@ proc report_round {round target found} {
     puts [format "round %d, target %.1f ps: %s" $round $target [join [lmap {key value} $found {format "%s %.1f" $key $value}] ", "]]
 }
 
-set branches [dict create column [list $column_net] west [list $west_net] east [list $east_net] \
-    partitions $partition_nets]
 set latency [dict get $partition_latency ss]
 set nominal 25.0
 set before [measure $groups $partitions $latency]
