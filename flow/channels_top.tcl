@@ -64,7 +64,8 @@ proc release_guards {guards} {
 #   their loads are straight above them,
 # - stage 0 of head N halfway between head N's output pins and its stage 1 block,
 # - the broadcast stage in the middle of the top region's width, above the
-#   north stage 1 blocks.
+#   north stage 1 blocks,
+# - the registers at the pins at their end of the channel.
 # Stages are told apart by what feeds their D input within a few gates (the
 # synchronous reset adds one): stage 0 takes a partition pin and stage 1 a
 # stage 0 register.
@@ -197,7 +198,34 @@ proc place_channel_registers {region_west region_east} {
     place_block $second $middle [expr {$bottom + ($top_rows + 2) * 0.27}] 12
     incr placed [llength $second]
     puts "channel registers: $placed placed in the south channel, [llength $second] of them broadcast"
-    return [concat {*}[dict values $stage0] {*}[dict values $stage1] $second]
+
+    # The registers at the pins (the command capture stage, cmd_ready, the report
+    # output and skid registers, the scan stages) go to the ends of the channel,
+    # beside their pins.
+    lassign [dict get $geometry die] die_width
+    set ends {}
+    foreach {side patterns columns x} [list \
+        east {cmd_ready_reg rpt_valid_reg rpt_last_reg rpt_data* u_cmd_rx.cmd_capture_* u_rpt_tx.rpt_skid_*} 16 \
+            [expr {$die_width - 14.0}] \
+        west {scan_pipe_in* scan_out*} 8 10.0] {
+        set insts {}
+        foreach inst [$block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            foreach pattern $patterns {
+                if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
+                    lappend insts $inst
+                    break
+                }
+            }
+        }
+        if {![llength $insts]} {
+            error "place_channel_registers: no port registers found for the $side end"
+        }
+        place_block [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] $x $bottom $columns
+        puts "port registers: [llength $insts] at the $side end"
+        lappend ends {*}$insts
+    }
+    return [concat {*}[dict values $stage0] {*}[dict values $stage1] $second $ends]
 }
 
 proc release_registers {insts} {
