@@ -143,31 +143,44 @@ proc steps {from to step} {
 }
 
 set step 60.0
-set all_sinks [concat $partitions {*}[dict values $groups]]
+set register_sinks [concat {*}[dict values $groups]]
+set all_sinks [concat $partitions $register_sinks]
 set port [$block findBTerm clk]
 set port_box [$port getBBox]
 set root [list [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}] [expr {[$port_box yMin] / 1000.0 - 1.0}]]
 lay_trunk $all_sinks [list $root] $::env(CTS_ROOT_BUF) clk_root
 
-# Column registers, from the root straight into the top region.
-set column_center [center [dict get $groups column]]
-set column_net [lay_trunk [dict get $groups column] [steps $root $column_center $step] $trunk_buffer clk_column]
+# Two trees leave the root. The partitions' pins must be clocked their own
+# latency ahead of the top's registers, so their trunk is short; the top's
+# registers share one hub and the delay that follows it, which keeps most of
+# their clock path common and the derates' pessimism between them small.
+set hub_net [lay_trunk $register_sinks [list $root] $trunk_buffer clk_hub]
 
-# The rest drops to the south channel at the point from which all four partition
-# pins are equally far: halfway between the middles of each pair.
+# Both trees drop to the south channel at the point from which all four
+# partition pins are equally far, halfway between the middles of each pair, and
+# run along it side by side.
 set pin_x [lmap iterm $partitions {lindex [center [list $iterm]] 0}]
 set west_middle [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2.0}]
 set east_middle [expr {([lindex $pin_x 2] + [lindex $pin_x 3]) / 2.0}]
 set split [list [expr {($west_middle + $east_middle) / 2.0}] $lane_y]
 set west_sinks [concat {*}[lmap {group sinks} $side_groups {expr {[string match west* $group] ? $sinks : [continue]}}]]
 set east_sinks [concat {*}[lmap {group sinks} $side_groups {expr {[string match east* $group] ? $sinks : [continue]}}]]
-set rest [concat $partitions $west_sinks $east_sinks]
-lay_trunk $rest [steps $root $split $step] $trunk_buffer clk_drop
 
-lay_trunk [concat [lrange $partitions 0 1] $west_sinks] [steps $split [list $west_middle $lane_y] $step] \
-    $trunk_buffer clk_trunk_west
-lay_trunk [concat [lrange $partitions 2 3] $east_sinks] [steps $split [list $east_middle $lane_y] $step] \
-    $trunk_buffer clk_trunk_east
+lay_trunk $partitions [steps $root $split $step] $trunk_buffer clk_drop
+lay_trunk [lrange $partitions 0 1] [steps $split [list $west_middle $lane_y] $step] $trunk_buffer clk_trunk_west
+lay_trunk [lrange $partitions 2 3] [steps $split [list $east_middle $lane_y] $step] $trunk_buffer clk_trunk_east
+
+# The registers' drop ends at the same point; the column's registers branch
+# off there and go back up into the top region, which makes their path about
+# as long as the side branches' and leaves the drop common to all.
+set register_split [list [lindex $split 0] [expr {$lane_y + 1.5}]]
+lay_trunk $register_sinks [steps $root $register_split $step] $trunk_buffer clk_register_drop
+set column_center [center [dict get $groups column]]
+set column_net [lay_trunk [dict get $groups column] [steps $register_split $column_center $step] $trunk_buffer clk_column]
+lay_trunk $west_sinks [steps $register_split [list $west_middle [lindex $register_split 1]] $step] \
+    $trunk_buffer clk_register_west
+lay_trunk $east_sinks [steps $register_split [list $east_middle [lindex $register_split 1]] $step] \
+    $trunk_buffer clk_register_east
 
 # Each partition pin gets a buffer of its own in the channel below it.
 set partition_nets {}
@@ -184,7 +197,8 @@ set branches [dict create column [list $column_net] partitions $partition_nets]
 dict for {group sinks} $side_groups {
     set middle [expr {[string match west* $group] ? $west_middle : $east_middle}]
     lassign [center $sinks] x y
-    set path [concat [steps [list $middle $lane_y] [list $x $lane_y] $step] [list [list $x $y]]]
+    set path [concat [steps [list $middle [lindex $register_split 1]] [list $x [lindex $register_split 1]] $step] \
+        [list [list $x $y]]]
     dict set branches $group [list [lay_trunk $sinks $path $trunk_buffer clk_$group]]
 }
 
@@ -311,6 +325,13 @@ proc report_round {round target found} {
 
 set latency [dict get $partition_latency ss]
 set nominal 25.0
+set found [measure $groups $partitions $latency]
+set registers_latest [tcl::mathfunc::max {*}[dict values [dict remove $found partitions]]]
+set common [expr {int(floor(([dict get $found partitions] - $registers_latest) / $nominal))}]
+if {$common > 0} {
+    delay_branch $hub_net $common $delay_buffer clk_delay_common
+}
+puts "common register delay: $common buffers"
 set before [measure $groups $partitions $latency]
 set target [tcl::mathfunc::max {*}[dict values $before]]
 report_round 0 $target $before
