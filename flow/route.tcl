@@ -20,7 +20,13 @@ set direct [direct_block_nets]
 if {[llength $direct]} {
     set_dont_touch $direct
 }
-global_route -start_incremental
+# At the top, incremental global routing stopped inside repair_timing with an
+# edge usage wrapped below zero (GRT-0228, usage 65534), so the top repairs on the
+# first route's parasitics and is routed again afterwards.
+set incremental [expr {$::env(TOP) ne "pucch_top"}]
+if {$incremental} {
+    global_route -start_incremental
+}
 # Each repair is legalized before the next, because repair_timing legalizes its own
 # buffers within the default reach, and fails on any cell left out of a row.
 repair_design
@@ -29,7 +35,11 @@ repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+if {$incremental} {
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+} else {
+    global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repair.rpt
+}
 estimate_parasitics -global_routing
 write_timing_reports $reports grt
 write_summary $reports/grt_summary.txt grt
