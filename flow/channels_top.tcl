@@ -289,6 +289,7 @@ proc insert_gateways {depth buffer_cell} {
     }
     set inserted 0
     set unresolved {}
+    set gateways {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
         if {[$net getName] in $clock_nets} continue
@@ -344,9 +345,15 @@ proc insert_gateways {depth buffer_cell} {
             set iterm [lindex $point 3]
             get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }]
-        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $loads \
-            -location [list [format %.3f $found] [format %.3f $lane_y]] -buffer_name gateway
+        set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $loads \
+            -location [list [format %.3f $found] [format %.3f $lane_y]] -buffer_name gateway]
+        lappend gateways $buffer
         incr inserted
+    }
+    # Timing repair would otherwise remove them as surplus buffers, and the wire
+    # would be left unbuffered along its detour around the partition.
+    if {[llength $gateways]} {
+        set_dont_touch $gateways
     }
     puts "gateways: $inserted buffers inserted, [llength $unresolved] nets left crossing"
     foreach name $unresolved {
