@@ -22,14 +22,23 @@ if {[llength $direct]} {
 }
 # At the top, incremental global routing stopped inside repair_timing with an
 # edge usage wrapped below zero (GRT-0228, usage 65534), so the top repairs on the
-# first route's parasitics and is routed again afterwards.
+# first route's parasitics and is routed again afterwards. The top also releases
+# scan_en from case analysis for repair_design, as placement does, because its
+# tree to the end registers' SE pins sat 14 ps over the slew limit on the routed
+# parasitics.
 set incremental [expr {$::env(TOP) ne "pucch_top"}]
 if {$incremental} {
     global_route -start_incremental
 }
 # Each repair is legalized before the next, because repair_timing legalizes its own
 # buffers within the default reach, and fails on any cell left out of a row.
+if {!$incremental} {
+    unset_case_analysis [get_ports scan_en]
+}
 repair_design
+if {!$incremental} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
