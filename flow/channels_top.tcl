@@ -238,7 +238,9 @@ proc release_registers {insts} {
 # A net whose wire from its driver to a load would pass more than depth um over
 # a partition gets a buffer where the wire can turn: in the south channel, below
 # the column's edge on the side of the far pins. The buffer takes over the far
-# loads, so both nets keep to the channel and the column.
+# loads, so both nets keep to the channel and the column. Setup repair may
+# remove such a buffer as surplus, so the flow looks again after each setup
+# repair; dont_touch would stop repair_design from buffering the nets around it.
 proc pin_points {net} {
     set points {}
     foreach iterm [$net getITerms] {
@@ -289,7 +291,6 @@ proc insert_gateways {depth buffer_cell} {
     }
     set inserted 0
     set unresolved {}
-    set gateways {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
         if {[$net getName] in $clock_nets} continue
@@ -345,15 +346,9 @@ proc insert_gateways {depth buffer_cell} {
             set iterm [lindex $point 3]
             get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }]
-        set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $loads \
-            -location [list [format %.3f $found] [format %.3f $lane_y]] -buffer_name gateway]
-        lappend gateways $buffer
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $loads \
+            -location [list [format %.3f $found] [format %.3f $lane_y]] -buffer_name gateway
         incr inserted
-    }
-    # Timing repair would otherwise remove them as surplus buffers, and the wire
-    # would be left unbuffered along its detour around the partition.
-    if {[llength $gateways]} {
-        set_dont_touch $gateways
     }
     puts "gateways: $inserted buffers inserted, [llength $unresolved] nets left crossing"
     foreach name $unresolved {

@@ -60,6 +60,9 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
     repair_tie_fanout -separation 1 [lindex [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]] 0]
 }
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+if {$level eq "pucch_top"} {
+    insert_gateways 10 BUFx4_ASAP7_75t_L
+}
 
 # DETAILED PLACEMENT
 if {$level eq "pucch_top"} {
