@@ -50,10 +50,41 @@ proc guard_narrow_areas {end_top} {
     return $guards
 }
 
+# A buffer that timing-driven global placement adds late can stay inside a
+# guard. Such a cell goes to the nearest place that the plan allows: into the
+# column's span in the north margin, or down into the south channel elsewhere.
 proc release_guards {guards} {
+    set geometry [strip_geometry]
+    lassign [dict get $geometry column] column_west column_east
+    set north [lindex [dict get $geometry heads] 0 3]
+    set lane_y [expr {[dict get $geometry channel_top] / 2.0}]
+    set areas [lmap guard $guards {
+        set box [$guard getBBox]
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
     foreach guard $guards {
         odb::dbBlockage_destroy $guard
     }
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach area $areas {
+            lassign $area x0 y0 x1 y1
+            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+            if {$y > $north * 1000} {
+                set x [expr {round(min(max($x / 1000.0, $column_west + 1.0), $column_east - 1.0) * 1000)}]
+            } else {
+                set y [expr {round($lane_y * 1000)}]
+            }
+            $inst setLocation $x $y
+            incr moved
+            break
+        }
+    }
+    puts "cells moved out of the guards: $moved"
 }
 
 # CHANNEL REGISTERS
@@ -239,8 +270,9 @@ proc release_registers {insts} {
 # a partition gets a buffer where the wire can turn: in the south channel, below
 # the column's edge on the side of the far pins. The buffer takes over the far
 # loads, so both nets keep to the channel and the column. Setup repair may
-# remove such a buffer as surplus, so the flow looks again after each setup
-# repair; dont_touch would stop repair_design from buffering the nets around it.
+# remove such a buffer as surplus, judging the new wire by its straight line, so
+# the flow looks again after each setup repair and repairs the nets around it;
+# dont_touch would stop repair_design from buffering those nets.
 proc pin_points {net} {
     set points {}
     foreach iterm [$net getITerms] {

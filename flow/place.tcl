@@ -61,7 +61,10 @@ foreach tie [list $::env(TIE_HI) $::env(TIE_LO)] {
 }
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 if {$level eq "pucch_top"} {
+    unset_case_analysis $held
     insert_gateways 10 BUFx4_ASAP7_75t_L
+    repair_design
+    set_case_analysis 0 $held
 }
 
 # DETAILED PLACEMENT

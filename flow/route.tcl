@@ -44,6 +44,9 @@ repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 if {!$incremental} {
     source $::env(FLOW_DIR)/channels_top.tcl
     insert_gateways 10 BUFx4_ASAP7_75t_L
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
 }
 detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20
