@@ -50,41 +50,39 @@ proc guard_narrow_areas {end_top} {
     return $guards
 }
 
-# A buffer that timing-driven global placement adds late can stay inside a
-# guard. Such a cell goes to the nearest place that the plan allows: into the
-# column's span in the north margin, or down into the south channel elsewhere.
 proc release_guards {guards} {
-    set geometry [strip_geometry]
-    lassign [dict get $geometry column] column_west column_east
-    set north [lindex [dict get $geometry heads] 0 3]
-    set lane_y [expr {[dict get $geometry channel_top] / 2.0}]
-    set areas [lmap guard $guards {
-        set box [$guard getBBox]
-        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]
     foreach guard $guards {
         odb::dbBlockage_destroy $guard
     }
+}
+
+# STRAYS
+# A cell in the north margin beside a partition belongs there only as the buffer
+# of an ingress port. Any other (a repair buffer, which the resizer puts on the
+# straight line between its pins) moves into the column's span of the margin.
+proc pull_strays {} {
+    set geometry [strip_geometry]
+    lassign [dict get $geometry column] column_west column_east
+    set north [lindex [dict get $geometry heads] 0 3]
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
         set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach area $areas {
-            lassign $area x0 y0 x1 y1
-            if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-            if {$y > $north * 1000} {
-                set x [expr {round(min(max($x / 1000.0, $column_west + 1.0), $column_east - 1.0) * 1000)}]
-            } else {
-                set y [expr {round($lane_y * 1000)}]
+        set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        if {$y < $north || ($x > $column_west && $x < $column_east)} continue
+        set port_buffer 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+                set port_buffer 1
             }
-            $inst setLocation $x $y
-            incr moved
-            break
         }
+        if {$port_buffer} continue
+        set x [expr {min(max($x, $column_west + 1.0), $column_east - 1.0)}]
+        $inst setLocation [expr {round($x * 1000)}] [$box yMin]
+        incr moved
     }
-    puts "cells moved out of the guards: $moved"
+    return $moved
 }
 
 # CHANNEL REGISTERS
@@ -321,6 +319,7 @@ proc insert_gateways {depth buffer_cell} {
             lappend clock_nets [get_full_name $source]
         }
     }
+    set strays [pull_strays]
     set inserted 0
     set unresolved {}
     foreach net [$block getNets] {
@@ -382,7 +381,7 @@ proc insert_gateways {depth buffer_cell} {
             -location [list [format %.3f $found] [format %.3f $lane_y]] -buffer_name gateway
         incr inserted
     }
-    puts "gateways: $inserted buffers inserted, [llength $unresolved] nets left crossing"
+    puts "gateways: $strays cells moved out of the north margin, $inserted buffers inserted, [llength $unresolved] nets left crossing"
     foreach name $unresolved {
         puts "  crossing: $name"
     }
