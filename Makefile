@@ -26,7 +26,7 @@ OR_SETTINGS    = THREADS TECH_LEF CELL_LEFS SRAM_LEF SLOW_LIBS SRAM_LIB
 HEAD_FLOORPLAN = HEAD_WIDTH HEAD_HEIGHT MACRO_HALO PIN_STRIP TAP_DISTANCE
 HEAD_GRID      = M5_PITCH M6_PITCH M7_PITCH MACRO_M5_PITCH MACRO_M5_STRAPS MACRO_PIN_CLEAR MACRO_HALO
 PLACE_SETTINGS = PLACE_DENSITY DONT_USE TIE_HI TIE_LO
-TOP_FLOORPLAN  = DIE_WIDTH DIE_HEIGHT HEAD_X HEAD_Y HEAD_HEIGHT TOP_REGION MACRO_HALO PIN_STRIP TAP_DISTANCE
+TOP_FLOORPLAN  = DIE_WIDTH DIE_HEIGHT HEAD_X HEAD_Y HEAD_HEIGHT TOP_REGION END_PIN_SPAN MACRO_HALO PIN_STRIP TAP_DISTANCE
 TOP_GRID       = M5_PITCH M6_PITCH TOP_M7_PITCH BUMP_STRAP MACRO_HALO
 
 HEAD_ENV = FLOW_DIR=flow TOP=pucch_head OUT=$(HEAD) SDC=constraints/pucch_head.sdc \
@@ -106,32 +106,33 @@ $(TOP)/pdn.sha: $(TOP)/floorplan.odb flow/pdn_top.tcl FORCE
 $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	$(TOP_ENV) $(OPENROAD) flow/pdn_top.tcl $(LOG)
 
-$(TOP)/place.sha: $(TOP)/pdn.odb flow/place.tcl flow/scan_stitch.tcl constraints/pucch_top.sdc FORCE
-	@$(STAMP) $(call values,$(PLACE_SETTINGS) TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS)
+$(TOP)/place.sha: $(TOP)/pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/channels_top.tcl constraints/pucch_top.sdc FORCE
+	@$(STAMP) $(call values,$(PLACE_SETTINGS) TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_REGION END_PIN_SPAN)
 $(TOP)/placed.odb: $(TOP)/place.sha
 	$(TOP_ENV) $(OPENROAD) flow/place.tcl $(LOG)
 $(TOP)/placed.png: $(TOP)/placed.odb flow/image.tcl
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > /dev/null 2>&1
 
 # LAYOUT
-# Tree, routing, fill and stream, the same scripts at both levels.
-CTS_SETTINGS   = CTS_ROOT_BUF CTS_BUFS HOLD_MARGIN FAST_LIBS HEAD_DISPLACEMENT TOP_DISPLACEMENT
-ROUTE_SETTINGS = ROUTE_ADJUST HOLD_MARGIN HEAD_DISPLACEMENT TOP_DISPLACEMENT
+# Tree, routing, fill and stream, the same scripts at both levels but for the
+# tree, which the top builds from its own script.
+CTS_SETTINGS   = CTS_ROOT_BUF CTS_BUFS HOLD_MARGIN FAST_LIBS
+ROUTE_SETTINGS = ROUTE_ADJUST HOLD_MARGIN
 FINISH_SETTINGS = FILL_CELLS
 GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 define layout_stages
-$(1)/cts.sha: $(1)/placed.odb flow/cts.tcl flow/scan_order.tcl flow/scan_stitch.tcl flow/cts_repair.tcl flow/hold_shift.tcl flow/platform.tcl $(3) FORCE
+$(1)/cts.sha: $(1)/placed.odb $(7) flow/scan_order.tcl flow/scan_stitch.tcl flow/cts_repair.tcl flow/hold_shift.tcl flow/platform.tcl $(3) FORCE
 	@$$(STAMP) $$(call values,$$(CTS_SETTINGS) $(4))
 $(1)/cts.odb: $(1)/cts.sha
-	$$($(2)_ENV) $$(OPENROAD) flow/cts.tcl 2>&1 | tee $(1)/logs/tree.log
+	$$($(2)_ENV) $$(OPENROAD) $(7) 2>&1 | tee $(1)/logs/tree.log
 	$$($(2)_ENV) $$(OPENROAD) flow/scan_order.tcl 2>&1 | tee $(1)/logs/scan_order.log
 	$$($(2)_ENV) $$(OPENROAD) flow/cts_repair.tcl 2>&1 | tee $(1)/logs/cts_repair.log
 	$$($(2)_ENV) HOLD_STAGE=cts $$(OPENROAD) flow/hold_shift.tcl $$(LOG)
 
 $(1)/route.sha: $(1)/cts.odb flow/route.tcl flow/hold_shift.tcl flow/droute.tcl FORCE
-	@$$(STAMP) $$(call values,$$(ROUTE_SETTINGS))
+	@$$(STAMP) $$(call values,$$(ROUTE_SETTINGS) $(4))
 $(1)/routed.odb: $(1)/route.sha
 	$$($(2)_ENV) $$(OPENROAD) flow/route.tcl 2>&1 | tee $(1)/logs/grt.log
 	$$($(2)_ENV) HOLD_STAGE=grt $$(OPENROAD) flow/hold_shift.tcl 2>&1 | tee $(1)/logs/shift_hold_grt.log
@@ -149,8 +150,8 @@ $(1)/final.gds: $(1)/final.odb flow/gds.py $(5)
 endef
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-$(eval $(call layout_stages,$(HEAD),HEAD,constraints/pucch_head.sdc,HEAD_CLOCK_LAYERS,,))
-$(eval $(call layout_stages,$(TOP),TOP,constraints/pucch_top.sdc $(HEAD)/pucch_head_ff.lib,TOP_CLOCK_LAYERS,$(HEAD)/final.gds,$(HEAD)/pucch_head.lef))
+$(eval $(call layout_stages,$(HEAD),HEAD,constraints/pucch_head.sdc,HEAD_CLOCK_LAYERS HEAD_DISPLACEMENT,,,flow/cts.tcl))
+$(eval $(call layout_stages,$(TOP),TOP,constraints/pucch_top.sdc $(HEAD)/pucch_head_ff.lib flow/channels_top.tcl,TOP_CLOCK_LAYERS TOP_DISPLACEMENT,$(HEAD)/final.gds,$(HEAD)/pucch_head.lef,flow/cts_top.tcl))
 
 route-head: $(HEAD)/final.gds abstract-head $(HEAD)/final.png
 route-top: $(TOP)/final.gds $(TOP)/pucch_top.lef $(TOP)/final.png

@@ -33,3 +33,4 @@ b02,70a8b7f,both,bist,,,,,,,,memory BIST of all 19 macros through the TAP on the
 v01,ebcfa8a,both,views,,,,,,,,views of the first pass (h12 and t07) read back: LEF sides and layers pass; GDS top cells and the four partition copies pass; models within 1.32 ps of the routed netlists on 590 and 1436 port checks at SS TT and FF; SDC per mode repeats the figures; h12 models lack scan_in arcs
 h13,09ce189,pucch_head,final,0.003,0.000,0.005,0,0,10576.1,52592,frozen RTL; chains by domain and reordered by clock leaf; shift hold repair 580 buffers at 528 endpoints (first pass trial 8957); func hold 4182 buffers
 s04,09ce189,pucch_head,signoff,0.00594,0.000,-0.016891,,0,,50726,frozen partition h13: all layout checks pass except shift hold -16.9 ps on 2 endpoints; rtl 200 lane registers differ; gatesim fails on an undriven bench rst_n; IR 0.526% at 28.4 mW; mutants 90/90%
+t08,0153fcd,pucch_top,place,0.015,0.000,0.006,,,72022.5,18590,frozen RTL on the first pass views; die 700 x 139.86 with an 18-row north margin; channel registers placed in the south channel; 7 turn buffers and no net across a partition; 374 port buffers; largest legalization move 2.4 um at a 27 um reach (first pass 68.9 um at 200 um)
