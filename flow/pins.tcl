@@ -26,8 +26,9 @@ proc head_place_pins {} {
 # Each head's ingress pins stand on the north edge straight above the head's own,
 # clk and rst_n above the top region, the streams on the east end, and JTAG and
 # scan on the west end. The end pins keep to the height of the south channel,
-# on M4 and M6, so that their wires never cross a partition. clk enters at the
-# west end of the top region, above the split of the partitions' clock trunk.
+# so that their wires never cross a partition, and to M4, since the grid's M6
+# straps reach the die edge there. clk enters at the west end of the top region,
+# above the split of the partitions' clock trunk.
 proc top_pin_constraints {region_west region_east} {
     set block [ord::get_db_block]
     foreach head {0 1 2 3} {
@@ -45,6 +46,6 @@ proc top_pin_constraints {region_west region_east} {
 }
 
 proc top_place_pins {} {
-    place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 0.5 -min_distance 2 -min_distance_in_tracks \
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0.5 -min_distance 2 -min_distance_in_tracks \
         -exclude bottom:*
 }

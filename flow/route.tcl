@@ -32,10 +32,14 @@ if {$incremental} {
 }
 # Each repair is legalized before the next, because repair_timing legalizes its own
 # buffers within the default reach, and fails on any cell left out of a row.
+# The top repairs with a margin, because its broadcast nets to u_head2 and
+# u_head3 came out up to 47 ps over the slew limit after extraction.
+set margins {}
 if {!$incremental} {
     unset_case_analysis [get_ports scan_en]
+    set margins {-slew_margin 20 -cap_margin 20}
 }
-repair_design
+repair_design {*}$margins
 if {!$incremental} {
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -45,7 +49,7 @@ if {!$incremental} {
     source $::env(FLOW_DIR)/channels_top.tcl
     insert_gateways 10 BUFx4_ASAP7_75t_L
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design {*}$margins
     set_case_analysis 0 [get_ports scan_en]
 }
 detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
