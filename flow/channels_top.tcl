@@ -59,17 +59,29 @@ proc release_guards {guards} {
 # STRAYS
 # A cell in the north margin beside a partition belongs there only as the buffer
 # of an ingress port. Any other (a repair buffer, which the resizer puts on the
-# straight line between its pins) moves into the column's span of the margin.
+# straight line between its pins) moves into the column's span of the margin, and
+# one left over a partition moves first to the nearer of the margin and the
+# channel.
 proc pull_strays {} {
     set geometry [strip_geometry]
     lassign [dict get $geometry column] column_west column_east
     set north [lindex [dict get $geometry heads] 0 3]
+    set lane_y [expr {[dict get $geometry channel_top] / 2.0}]
+    set margin_y [expr {$north + 1.5}]
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
         set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        foreach head [dict get $geometry heads] {
+            lassign $head west south east top
+            if {$x > $west && $x < $east && $y > $south && $y < $top} {
+                set y [expr {$top - $y < $y - $south ? $margin_y : $lane_y}]
+                $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+                incr moved
+            }
+        }
         if {$y < $north || ($x > $column_west && $x < $column_east)} continue
         set port_buffer 0
         foreach iterm [$inst getITerms] {
@@ -79,7 +91,7 @@ proc pull_strays {} {
         }
         if {$port_buffer} continue
         set x [expr {min(max($x, $column_west + 1.0), $column_east - 1.0)}]
-        $inst setLocation [expr {round($x * 1000)}] [$box yMin]
+        $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
         incr moved
     }
     return $moved
@@ -228,6 +240,19 @@ proc place_channel_registers {region_west region_east} {
     incr placed [llength $second]
     puts "channel registers: $placed placed in the south channel, [llength $second] of them broadcast"
 
+    # The port reset synchronizer feeds the partitions' rst_n pins, the top's
+    # registers and the end registers, and takes rst_n from the north edge above
+    # the top region; below the top region in the channel its input comes straight
+    # down the column. Left to the placer it went under u_head2, and rst_n with it.
+    set synchronizer [lmap inst [$block getInsts] {
+        expr {[string match u_rst_sync.* [$inst getName]] && [[$inst getMaster] isSequential] ? $inst : [continue]}
+    }]
+    if {![llength $synchronizer]} {
+        error "place_channel_registers: no port reset synchronizer u_rst_sync"
+    }
+    place_block $synchronizer $middle [expr {$bottom + ($top_rows + 8) * 0.27}] 4
+    puts "port reset synchronizer: [llength $synchronizer] registers below the top region"
+
     # The registers at the pins (the command capture stage, cmd_ready, the report
     # output and skid registers, the scan stages) go to the ends of the channel,
     # beside their pins.
@@ -254,7 +279,7 @@ proc place_channel_registers {region_west region_east} {
         puts "port registers: [llength $insts] at the $side end"
         lappend ends {*}$insts
     }
-    return [concat {*}[dict values $stage0] {*}[dict values $stage1] $second $ends]
+    return [concat {*}[dict values $stage0] {*}[dict values $stage1] $second $synchronizer $ends]
 }
 
 proc release_registers {insts} {
@@ -381,7 +406,7 @@ proc insert_gateways {depth buffer_cell} {
             -location [list [format %.3f $found] [format %.3f $lane_y]] -buffer_name gateway
         incr inserted
     }
-    puts "gateways: $strays cells moved out of the north margin, $inserted buffers inserted, [llength $unresolved] nets left crossing"
+    puts "gateways: $strays stray cells moved, $inserted buffers inserted, [llength $unresolved] nets left crossing"
     foreach name $unresolved {
         puts "  crossing: $name"
     }
