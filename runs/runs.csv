@@ -30,3 +30,4 @@ s02,89f7fc0,pucch_top,signoff,-0.045,,-0.191,,1,,,whole sign-off of t07: supplie
 s03,89f7fc0,pucch_top,signoff,,,,,,,,grid power and ir on t07 with late cells connected: ir 0.989% against 1.8% at 131.9 mW
 c03,f7373f2,both,ci,,,,,,,,fresh clone with an empty HOME: make -j 3 ci passes in 11.3 min with coverage at both levels; top mutants 26/30 and 18/20, partition 27/30 and 18/20; coverage top 99.8/99.7%, partition 100%
 t08,0153fcd,pucch_top,place,0.015,0.000,0.006,,,72022.5,18590,frozen RTL on the first pass views; die 700 x 139.86 with an 18-row north margin; channel registers placed in the south channel; 7 turn buffers and no net across a partition; 374 port buffers; largest legalization move 2.4 um at a 27 um reach (first pass 68.9 um at 200 um)
+t09,919b24b,pucch_top,final,0.028,0.000,0.003,0,6,72177.6,122593,frozen partition views; own tree: port registers within 21 ps of the mean at SS and FF (first pass 173 ps); shift hold +12.8 SS and -5.5 FF on 2 hops (first pass -191 on 82); 6 shorts of M6 end pins to the M6 grid; no SRAM gap marker; 11 broadcast pins over the slew limit after extraction
