@@ -34,3 +34,4 @@ v01,ebcfa8a,both,views,,,,,,,,views of the first pass (h12 and t07) read back: L
 h13,09ce189,pucch_head,final,0.003,0.000,0.005,0,0,10576.1,52592,frozen RTL; chains by domain and reordered by clock leaf; shift hold repair 580 buffers at 528 endpoints (first pass trial 8957); func hold 4182 buffers
 s04,09ce189,pucch_head,signoff,0.00594,0.000,-0.016891,,0,,50726,frozen partition h13: all layout checks pass except shift hold -16.9 ps on 2 endpoints; rtl 200 lane registers differ; gatesim fails on an undriven bench rst_n; IR 0.526% at 28.4 mW; mutants 90/90%
 t08,0153fcd,pucch_top,place,0.015,0.000,0.006,,,72022.5,18590,frozen RTL on the first pass views; die 700 x 139.86 with an 18-row north margin; channel registers placed in the south channel; 7 turn buffers and no net across a partition; 374 port buffers; largest legalization move 2.4 um at a 27 um reach (first pass 68.9 um at 200 um)
+t09,919b24b,pucch_top,final,0.028,0.000,0.003,0,6,72177.6,122593,frozen partition views; own tree: port registers within 21 ps of the mean at SS and FF (first pass 173 ps); shift hold +12.8 SS and -5.5 FF on 2 hops (first pass -191 on 82); 6 shorts of M6 end pins to the M6 grid; no SRAM gap marker; 11 broadcast pins over the slew limit after extraction
