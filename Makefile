@@ -138,7 +138,14 @@ $(1)/routed.odb: $(1)/route.sha
 	$$($(2)_ENV) HOLD_STAGE=grt $$(OPENROAD) flow/hold_shift.tcl 2>&1 | tee $(1)/logs/shift_hold_grt.log
 	$$($(2)_ENV) $$(OPENROAD) flow/droute.tcl $$(LOG)
 
-$(1)/final.sha: $(1)/routed.odb flow/finish.tcl FORCE
+# The last violations on the extracted routed database, func first, then shift.
+$(1)/eco.sha: $(1)/routed.odb flow/eco.tcl flow/platform.tcl $(3) FORCE
+	@$$(STAMP) $$(call values,HOLD_MARGIN $(4))
+$(1)/eco.odb: $(1)/eco.sha
+	$$($(2)_ENV) ECO_MODE=func ECO_IN=$(1)/routed.odb ECO_OUT=$(1)/eco_func.odb $$(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/logs/eco_func.log
+	$$($(2)_ENV) ECO_MODE=shift ECO_IN=$(1)/eco_func.odb ECO_OUT=$(1)/eco.odb $$(OPENROAD) flow/eco.tcl 2>&1 | tee $(1)/logs/eco_shift.log
+
+$(1)/final.sha: $(1)/eco.odb flow/finish.tcl FORCE
 	@$$(STAMP) $$(call values,$$(FINISH_SETTINGS))
 $(1)/final.odb: $(1)/final.sha
 	$$($(2)_ENV) $$(OPENROAD) flow/finish.tcl $$(LOG)

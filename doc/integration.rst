@@ -1,12 +1,12 @@
 Whistler-PUCCH integration notes
 ================================
 
-Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. The strip is not signed off (see Sign-off status), and the figures below come from the first full pass, which was built from the RTL before the freeze. Each figure names its run in `runs/`.
+Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. The strip is not signed off (see Sign-off status). Each figure below names its run in `runs/`.
 
 Outline
 -------
 
-The strip is placed R0. Its outline and the places of the partitions are those of `flow/settings.mk` at the commit of this note. The outline is expected to change before release (a taller north margin to hold buffers at the ingress ports), so this section must be refreshed from the release run.
+The strip is placed R0. Its outline and the places of the partitions are those of `flow/settings.mk` at the commit of this note.
 
 .. list-table::
    :header-rows: 1
@@ -14,7 +14,7 @@ The strip is placed R0. Its outline and the places of the partitions are those o
    * - item
      - value (um)
    * - die
-     - 700 x 135.81
+     - 700 x 139.86 (length over height 5.005, 97,902 um2)
    * - partition outline
      - 137.808 x 121.5
    * - `u_head0` to `u_head3`, lower left corner
@@ -24,7 +24,7 @@ The strip is placed R0. Its outline and the places of the partitions are those o
    * - south channel
      - 12.15 high, along the whole die
    * - north margin
-     - 2.16 high, with no cell rows
+     - 6.21 high (23 rows), holding the buffers of the ingress ports
    * - channels between partitions and the top region
      - 9.456 wide
    * - end channels
@@ -59,7 +59,7 @@ Signal pins sit on the die edge. None is on the south edge.
      - M4
      - any
 
-The LEF of the first pass (run t07, checked in run v01) has 278 pins on the north edge, 102 on the east end and 39 on the west end. There the head ingress groups span x 65.05 to 71.58, 212.32 to 218.84, 463.64 to 470.17 and 610.91 to 617.44, `clk` is at x 397.12 and `rst_n` at x 349.98, and the stream and test pins lie between y 63.0 and 72.8 (`scan_in[11:8]` up to y 132.7). Pin positions are not fixed by the plan beyond the rules in the table, so they move from pass to pass.
+The LEF of the release run (run r01) has 278 pins on the north edge, all on M5, 102 on the east end and 39 on the west end, all on M4. The head ingress groups span x 65.05 to 71.58, 212.32 to 218.84, 463.64 to 470.17 and 610.91 to 617.44, `clk` is at x 306.59 and `rst_n` at x 349.98, and the end pins lie between y 1.2 and 10.9 on the east end and 7.3 and 10.9 on the west end, within the south channel. Pin positions are not fixed by the plan beyond the rules in the table, so they can move from pass to pass.
 
 The supply pins VDD and VSS of the LEF are the M9 straps where they meet the die edge, with the ends of the M1, M2, M6 and M8 rails. The strip takes its supply only from the bumps (see Power).
 
@@ -175,7 +175,7 @@ Bump map
 
 Supply enters only through 28 landing pads of 20 um on M9, in two rows 50 um apart about the die's centre line. Along a row the pads are 50 um apart and alternate VDD and VSS, and the second row is offset by 25 um and starts with the other rail. `flow/pucch_top_bumps.toml` holds the map as sign-off uses it, written by `flow/bumps.py` from the die size, and its rows move with the die height.
 
-.. list-table:: Pad centres for the die of 700 x 135.81 um
+.. list-table:: Pad centres for the die of 700 x 139.86 um
    :header-rows: 1
 
    * - row
@@ -183,11 +183,11 @@ Supply enters only through 28 landing pads of 20 um on M9, in two rows 50 um apa
      - VDD at x (um)
      - VSS at x (um)
    * - south
-     - 42.905
+     - 44.93
      - 12.5, 112.5, 212.5, 312.5, 412.5, 512.5, 612.5
      - 62.5, 162.5, 262.5, 362.5, 462.5, 562.5, 662.5
    * - north
-     - 92.905
+     - 94.93
      - 87.5, 187.5, 287.5, 387.5, 487.5, 587.5, 687.5
      - 37.5, 137.5, 237.5, 337.5, 437.5, 537.5, 637.5
 

@@ -230,7 +230,7 @@ Floorplan
 
 The strip is five times as long as it is high, because the uplink FFT and demapper sit to the north and the PUSCH equalizer to the south. Each head's stream enters on the north edge above its partition, the command and report streams use the east end, and JTAG and scan the west end.
 
-West to east the die holds an 8 um end channel for the JTAG and scan pins, `u_head0`, a channel, `u_head1`, a channel, the top region, a channel, `u_head2`, a channel, `u_head3`, and an 8 um end channel for the command and report pins. Channels between partitions are at most 12 um wide. A plain 12 um channel runs along the whole south edge and carries the top's east-west buses (configuration, sequencer, write slots, energies, clock and reset, scan and test) with their pipeline registers and repeaters. A 2 um margin runs along the north edge.
+West to east the die holds an 8 um end channel for the JTAG and scan pins, `u_head0`, a channel, `u_head1`, a channel, the top region, a channel, `u_head2`, a channel, `u_head3`, and an 8 um end channel for the command and report pins. Channels between partitions are at most 12 um wide. A plain 12 um channel runs along the whole south edge and carries the top's east-west buses (configuration, sequencer, write slots, energies, clock and reset, scan and test) with their pipeline registers and repeaters. A 6.21 um margin (23 rows) runs along the north edge and holds the buffers of the ingress ports, which keeps the die at 700 x 139.86 um (5.005:1) and 97,902 um2.
 
 Inside a partition the ingress pins sit in the middle of the north edge, with the FIFO and the correlator below them. The four macros stand in two stacks of two, flush with the west and east edges, with their pin edges facing the lanes in the middle (MY on the west, R0 on the east). Lane control and `nrg_out` sit at the south, next to the interface pins, which include `clk` and `rst_n`. The west and east edges carry no pins, because the neighbouring partitions and channels leave no room to route to them. Every copy is placed R0, so one abstract and one grid pattern serve all four placements.
 
@@ -239,7 +239,7 @@ The top region holds the three macros and the top logic. The core clock enters o
 Power grid
 ----------
 
-Supply enters only through bumps on M9. The landing pads are 20 um square in two rows 50 um apart, centred on the die. Along a row the pads are 50 um apart and alternate VDD and VSS, so each rail has a pad every 100 um in a row. The second row is offset by 25 um, so no column holds both rails and an M9 strap runs the full height of the die under each pad column. The first and last columns are 12.5 um inside the die ends. With an even number of columns each end then has a pad of each rail within 40 um, so the die length is a multiple of 50 um. An odd multiple of 25 um gives an odd column count, and one end is left 62.5 um from its nearest pad of one rail. The die is 700 x 135.81 um, with 28 pads. The partition pitch is not a multiple of 100 um, so each copy sits under a different stretch of the array, and the partition grid must meet its share of the limit in all four placements.
+Supply enters only through bumps on M9. The landing pads are 20 um square in two rows 50 um apart, centred on the die. Along a row the pads are 50 um apart and alternate VDD and VSS, so each rail has a pad every 100 um in a row. The second row is offset by 25 um, so no column holds both rails and an M9 strap runs the full height of the die under each pad column. The first and last columns are 12.5 um inside the die ends. With an even number of columns each end then has a pad of each rail within 40 um, so the die length is a multiple of 50 um. An odd multiple of 25 um gives an odd column count, and one end is left 62.5 um from its nearest pad of one rail. The die is 700 x 139.86 um, with 28 pads. The partition pitch is not a multiple of 100 um, so each copy sits under a different stretch of the array, and the partition grid must meet its share of the limit in all four placements.
 
 - The top owns M8 (horizontal) and M9 (vertical), which carry only power, as a mesh over the whole die that joins every bump. Straps are 1.6 um wide with 1 um spacing, about 30% of each layer per rail. Via stacks at every crossing reach the partitions' M7 pins and the top's own grid.
 - The partition owns M1 to M7: M1 and M2 follow-pins, M5 and M6 straps, and M7 straps that are its power pins. Over the macros the M5 and M6 straps are spaced to leave the lanes' read buses their tracks, and they reach the macros' M4 rails.

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/platform.tcl
 
 set reports $::env(OUT)/reports
 set out $::env(OUT)
-load_built $out/routed.odb
+load_built $out/eco.odb
 
 # FILL
 # Decaps first, then plain fillers for what is left.

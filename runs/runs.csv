@@ -35,3 +35,7 @@ h13,09ce189,pucch_head,final,0.003,0.000,0.005,0,0,10576.1,52592,frozen RTL; cha
 s04,09ce189,pucch_head,signoff,0.00594,0.000,-0.016891,,0,,50726,frozen partition h13: all layout checks pass except shift hold -16.9 ps on 2 endpoints; rtl 200 lane registers differ; gatesim fails on an undriven bench rst_n; IR 0.526% at 28.4 mW; mutants 90/90%
 t08,0153fcd,pucch_top,place,0.015,0.000,0.006,,,72022.5,18590,frozen RTL on the first pass views; die 700 x 139.86 with an 18-row north margin; channel registers placed in the south channel; 7 turn buffers and no net across a partition; 374 port buffers; largest legalization move 2.4 um at a 27 um reach (first pass 68.9 um at 200 um)
 t09,919b24b,pucch_top,final,0.028,0.000,0.003,0,6,72177.6,122593,frozen partition views; own tree: port registers within 21 ps of the mean at SS and FF (first pass 173 ps); shift hold +12.8 SS and -5.5 FF on 2 hops (first pass -191 on 82); 6 shorts of M6 end pins to the M6 grid; no SRAM gap marker; 11 broadcast pins over the slew limit after extraction
+c04,0b65002,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run (make -j 3 ci) passes in 17.9 min beside an 8-thread layout run; bench 20 and 16 runs pass; early passes on both levels
+r01,cda5a72,pucch_head,signoff,-0.01239,,-0.005374,,0,,50019,clean checkout make signoff: FAIL on setup -12.4 ps (correlator stage B) and -9.5 ps at scan_out[1]; hold -0.1 func and -5.4 shift; 40 pins over slew on cfg_data_q[31]; rtl and gatesim pass; IR 0.212%; mutants 28/30 19/20
+r01,cda5a72,pucch_top,signoff,-0.017733,,,,0,,,clean checkout make signoff: FAIL on setup -17.7 ps rpt_ready to rpt_data and 7 slew pins; crossings entry fixed after the run; all other checks pass but for stale pending rows
+e01,uncommitted trial,both,eco,,,,,,,,ECO on r01's routed databases: partition 400 cells in func and 94 hold buffers in shift, detailed route not finished; top 15 cells, routed with 0 markers, shift hold -1 ps, 2 slew pins left

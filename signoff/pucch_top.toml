@@ -78,9 +78,9 @@ reason = "the core reset enters the port reset synchronizer as data, so cmd_read
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "trst_n", "u_trst_sync.stage2_reg"]
+from = ["trst_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage synchronizer of each domain"
+reason = "trst_n asserts at once and is released through a two-stage synchronizer in each domain that it clears, u_trst_sync into tck and u_trst_core_sync into clk"
 
 [[crossing]]
 scheme = "other"
