@@ -64,4 +64,11 @@ These are what the ECO stage on the routed database is for; its first applicatio
 Top sign-off
 ------------
 
-See the end of this record.
+::
+
+   SIGNOFF FAIL pucch_top (not signed off): 7 passed; open: crossings, slack, electrical, levels, record
+   OPEN  slack   fail setup/func/SS: -0.017733 ns, rpt_ready to rpt_data[24]_reg/D; 11 of 6942 endpoints miss
+   OPEN  electrical   fail slew/func/SS: 7 pins over; worst place2814/Y 0.3613 ns
+   OPEN  crossings    fail reset/rst_n: rst_n, u_trst_sync.stage2_reg: matches no crossing that an earlier entry has not taken
+
+Every other check of the top (equiv, lvs, routing with 0 markers, macros, parasitics, corners, exceptions, constrained, clocks, sdc, rtl, power, ir, gatesim, grid, structure, placement, drc) failed only on a stale row of `signoff/pending`, and bench, coverage and mutants passed. The crossing entry now names `trst_n` alone, and `--only crossings` passes on r01's netlist. The project's own checks of r01 had not finished when this record was written.
