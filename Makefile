@@ -218,12 +218,14 @@ own-checks: check-floorplan flat-timing ir-maps scan-sim xsim bist-sim
 .PHONY: signoff-head signoff-top signoff-checks
 SIGNOFF_HEAD_JOBS ?= 4
 SIGNOFF_TOP_JOBS  ?= 6
+# SIGNOFF_FLAGS=--release applies the release bars (release 1.0 is built so).
+SIGNOFF_FLAGS ?=
 signoff-head: route-head
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_head.failed
-	signoff run signoff/pucch_head.toml --out build/signoff/pucch_head -j $(SIGNOFF_HEAD_JOBS) || touch build/signoff/pucch_head.failed
+	signoff run signoff/pucch_head.toml --out build/signoff/pucch_head -j $(SIGNOFF_HEAD_JOBS) $(SIGNOFF_FLAGS) || touch build/signoff/pucch_head.failed
 signoff-top: views
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_top.failed
-	signoff run signoff/pucch_top.toml --out build/signoff/pucch_top -j $(SIGNOFF_TOP_JOBS) || touch build/signoff/pucch_top.failed
+	signoff run signoff/pucch_top.toml --out build/signoff/pucch_top -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || touch build/signoff/pucch_top.failed
 signoff-checks: views
 	@mkdir -p build/signoff; rm -f build/signoff/own-checks.failed
 	$(MAKE) own-checks || touch build/signoff/own-checks.failed
