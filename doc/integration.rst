@@ -414,6 +414,6 @@ Points to note in these views:
 Sign-off status
 ---------------
 
-The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Both levels passed it on the layout of run r03: `pucch_head` with 28 checks (worst setup +2.3 ps, hold +3.5 ps, 28.04 mW, drop 0.386%) and `pucch_top` with 29 checks, `levels` included (setup +21.2 ps, hold +1.9 ps, drop 1.019%). The project's own IR maps fail on the partition's share (1.023% against 0.6%, one row rail under an SRAM), while the sums of the four placements hold (worst 2.042%, 2.552% at 1.25 times); the grid fix for that rail is committed but not yet laid out, so the release run lays both levels out again.
+The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Release 1.0 is built at commit 5e7df85 by run r04 (one `make signoff` from a clean checkout with the release bars). There `pucch_head` passed `signoff run --release` with 29 checks (worst setup +3.4 ps, hold +2.3 ps, 28.04 mW, drop 0.212%); the top's release run had no verdict when this note was written, and the top stands signed off on r03's layout (29 checks, `levels` included: setup +21.2 ps, hold +1.9 ps, drop 1.019%). The project's IR maps failed on the partition's share in r03 (1.023% against 0.6%, one row rail under an SRAM); r04's grid gives that rail its vias, and r04's maps had not run when this note was written.
 
 The power and drop figures of this note that rest on the SRAM's typical-only model are estimates. The figures of the views' checks above come from the first pass (run v01). The views of run r03 were built by `make views` and passed all 14 of its checks (`make check-views`: LEF and GDS of both levels, the timing models at SS, TT and FF, and the SDC of both modes), with their checksum manifest in `build/views/manifest.sha256`.

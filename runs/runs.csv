@@ -49,3 +49,6 @@ r03,520e5b8,pucch_top,route,0.008,,0.0023,,0,72281.9,122795,laid out on the part
 r03,520e5b8,pucch_head,signoff,0.002272,,0.003517,,0,10436.0,108494,signoff run --record on r03's build with the stale pending rows removed: SIGNOFF PASS (28 checks); figures in runs/signoff.csv
 c07,2bc5ddc,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 29 min beside the sign-off runs; includes the partition's new grid halo through placement
 r03,520e5b8,pucch_top,signoff,0.021215,,0.001903,,0,97902.0,20516,signoff run --record on r03's build with the partition's passing folder: SIGNOFF PASS (29 checks incl. levels); strip 128.3 mW; top drop 1.019%; mutants 26/30 18/20
+c08,5e7df85,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 25 min beside the release run r04
+r04,5e7df85,pucch_head,signoff,0.003441,,0.002293,,0,10435.5,108489,release run: clean checkout make -j 2 signoff with SIGNOFF_FLAGS=--release; SIGNOFF PASS with the release bars (29 checks incl. record within 2%); power 28.04 mW IR 0.212% (0.386% in r03, new grid); ECO 102 func and 19 shift hold buffers
+r04,5e7df85,pucch_top,route,0.0072,,0.0043,,0,72283.9,122944,release run: GRT -39 ps setup on a report path; DR 0 markers; ECO on the final views had nothing to repair; release sign-off running at the time of the record

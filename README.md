@@ -6,57 +6,67 @@ The design is a strip in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): four identical ha
 
 ![routed top](doc/img/pucch_top_routed.png)
 
-The routed top `pucch_top` of run r03: four copies of `pucch_head` placed R0 from its abstract, the top region with its three SRAMs between the second and third, the south channel with the east-west buses and their registers, the ingress pins and their buffers along the north margin, command and report at the east end and test at the west.
+The routed top `pucch_top` of run r04: four copies of `pucch_head` placed R0 from its abstract, the top region with its three SRAMs between the second and third, the south channel with the east-west buses and their registers, the ingress pins and their buffers along the north margin, command and report at the east end and test at the west. The routed partition is drawn further down.
 
-![routed partition](doc/img/pucch_head_routed.png)
+## Release 1.0
 
-The routed partition of run r03 after its ECO: the four SRAMs in two stacks against the west and east edges, pins facing the lanes, the ingress pins in the middle of the north edge and the interface pins on the south edge. Both pictures are drawn by `make picture` from the levels' final databases.
+Release 1.0 is built at commit 5e7df85. Run r04 built it from a clean checkout with one `make -j 2 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff`, started at 03:22 with `build/` linked to an empty folder, and every figure below comes from that run unless the table says otherwise. Run record `runs/r04_release.rst`.
 
-## Status
-
-Both levels are signed off on the layout of run r03 (layout from commit 520e5b8): `signoff run --record` on r03's build gave SIGNOFF PASS for `pucch_head` (28 checks) and for `pucch_top` (29 checks, `levels` included), and `runs/signoff.csv` holds the recorded figures. Run r03 built both levels from a clean checkout with `make -j 2 signoff` in about four hours; its own sign-off runs passed every layout check and failed only on stale rows of `signoff/pending`, which were removed before the recorded runs. The top was routed on the partition's views from before its ECO and needed no ECO on the final views. The commits after 520e5b8 change the partition's power grid (see Open), so release 1.0 is not made: the release run must lay both levels out again at the release commit. Run record `runs/r03_signoff.rst`. The figures below are sign-off figures unless the table says otherwise.
+- `pucch_head`: `signoff run --release` gave **SIGNOFF PASS** (29 checks, `record` among them: the figures lie within 2% of `runs/signoff.csv`).
+- `pucch_top`: its `signoff run --release` was still running when this commit was made (started at 08:15; r03's took 78 minutes). Its layout is routed with 0 markers, and the flow's ECO on the partition's final views found nothing to repair (+7.2 ps setup, +4.3 ps hold on the flow's extraction). Until its verdict is recorded, the top stands signed off on r03's layout only (SIGNOFF PASS with `--record`, 29 checks), and release 1.0 is not complete.
+- The project's own checks were still running when this commit was made; see Open.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| testbench, 12 runs | BENCH PASS | pass at both levels | r03, 520e5b8; CI c06, c31a9b6 |
-| throughput, `slot_cycles` | at most 71,400 | 62,304 | r03, 520e5b8 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 28 and 19, top 26 and 18 | r03, 520e5b8 |
-| line and branch coverage | 90% | partition 100% and 100%, top 99.79% and 99.66% | r03, 520e5b8 |
-| partition size | 43,400 instances (first estimate 23,000) | 42,887 cells after synthesis at `LANES` = 5 | r03, 520e5b8 |
-| partition setup and hold | 0 ps | setup +2.3 ps (`cfg_data[20]` input budget), hold +3.5 ps (shift FF) | r03, 520e5b8 |
-| top setup and hold | 0 ps | +21.2 ps and +1.9 ps (sign-off, every mode and corner) | r03, 520e5b8 |
+| testbench, 12 runs | BENCH PASS | pass at both levels | r04, 5e7df85; CI c08 |
+| throughput, `slot_cycles` | at most 71,400 | 62,304 | r04, 5e7df85 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 28 and 19; top 26 and 18 (r03) | r04, 5e7df85; top r03, 520e5b8 |
+| line and branch coverage | 90% | partition 100% and 100%; top 99.79% and 99.66% (r03) | r04, 5e7df85; top r03 |
+| partition size | 43,400 instances (first estimate 23,000) | 42,887 cells after synthesis at `LANES` = 5 | r04, 5e7df85 |
+| partition setup and hold | 0 ps | setup +3.4 ps (`cfg_data[20]` input budget), hold +2.3 ps (shift FF) | r04, 5e7df85 |
+| top setup and hold | 0 ps | flow +7.2 ps and +4.3 ps (r04); sign-off +21.2 ps and +1.9 ps (r03) | r04 flow; sign-off r03, 520e5b8 |
+| power, partition | | 28.04 mW (estimate: the SRAM has only a typical view) | r04, 5e7df85 |
+| static IR drop, partition | 0.6% | 0.212% (1.48 mV; 0.386% in r03) | r04, 5e7df85 |
 | top power and IR drop | | 128.3 mW for the strip (estimate), top drop 1.019% | r03, 520e5b8 |
-| power, partition | | 28.04 mW (estimate: the SRAM has only a typical view) | r03, 520e5b8 |
-| static IR drop, partition | 0.6% | 0.386% | r03, 520e5b8 |
-| static IR drop, four placements | 2.4% at the workload (3% at 1.25 times) | worst u_head3 VDD 2.042% (2.552% at 1.25 times), own check; the partition's share fails, 1.023% against 0.6% | r03, 520e5b8 |
-| routing markers | none | 0 at both levels | r03, 520e5b8 |
-| outline | 700 x 137.3 to 142.8 um, at most 98,000 um2 | 700 x 139.86 um, 97,902 um2 | r03, 520e5b8 |
-| shift hold buffers, partition | well under 1,000 | 505 (430 at the tree, 55 at global route, 20 in the ECO; first pass trial 8,957) | r03, 520e5b8 |
+| static IR drop, four placements | 2.4% at the workload (3% at 1.25 times) | own check of r04 not finished at this commit; r03: sums pass (worst 2.042%, 2.552% at 1.25 times), partition share failed (1.023%), which the grid of 5e7df85 addresses | r03, 520e5b8 |
+| routing markers | none | 0 at both levels | r04, 5e7df85 |
+| outline | 700 x 137.3 to 142.8 um, at most 98,000 um2 | 700 x 139.86 um, 97,902 um2 | r03, r04 (same floorplan) |
+| shift hold buffers, partition | well under 1,000 | 504 (430 at the tree, 55 at global route, 19 in the ECO; first pass trial 8,957) | r04, 5e7df85 |
 
-Worst paths of the partition's sign-off run (r03, SS setup and FF hold in sta):
+Worst paths of the sign-off runs (r04, in sta):
 
 ```
-setup func SS  +0.0023 ns  cfg_data[20] -> cfg_data_q[20]_reg
-hold  shift FF +0.0035 ns  u_corr_buf.g_macro[0].u_sram.wdata[53]_reg -> u_cfg_bank.g_bank[1].g_block[3].symbols[67]_reg
-hold  func FF  +0.0076 ns  u_corr_buf.g_macro[0].u_sram.wdata[53]_reg -> u_corr_buf.g_macro[0].u_sram.u_mem
+partition setup func SS  +0.0034 ns  cfg_data[20] -> cfg_data_q[20]_reg
+partition hold  shift FF +0.0023 ns  u_corr_buf.g_macro[0].u_sram.wdata[53]_reg -> u_cfg_bank.g_bank[1].g_block[3].symbols[67]_reg/SI
+partition hold  func FF  +0.0060 ns  u_corr_buf.g_macro[0].u_sram.wdata[53]_reg -> u_corr_buf.g_macro[0].u_sram.u_mem/wd_in[53]
 ```
 
-The figures come from the runs recorded in `runs/` (table `runs/runs.csv`). CI (`.ci/run`, `make -j 3 ci`) passed from a fresh clone with an empty HOME in 29 minutes beside the sign-off runs (run c07, commit 2bc5ddc, which holds the new power grid of the partition); the commits after it change only the records and documents. The IR maps of the four placements are in `doc/img/ir/`.
+### Closed
+
+- Both levels laid out from a clean checkout by one `make signoff` (r04): 0 router markers at both levels; the partition's ECO (102 func and 19 shift hold buffers) rerouted clean; the top needed no ECO.
+- `pucch_head` signed off with the release bars (SIGNOFF PASS, `--release`), with drop 0.212% after the grid fix of the row rail under the SRAMs.
+- The views of both levels built and passed all 14 of their checks (`make check-views`).
+- Scan shift of the partition's 8 chains passed on r04, and the chain cut in a copy fails at its own output alone (7 of 8 outputs pass), as it must.
+- CI c08 at 5e7df85 passed from a fresh clone with an empty HOME in 25 minutes.
+
+### Open
+
+- The top's `signoff run --release` on r04 had no verdict yet at this commit (see above).
+- The project's checks on r04 still running at this commit: the strip's scan shift, the floorplan checks, flat timing, the IR maps of the four placements (whose partition share failed in r03 and is the reason for the grid change), four-state simulation and BIST. They passed on r03, except the IR maps' partition share. `signoff/pending` keeps their rows until r04's results are recorded.
+- The ECO stage costs one full detailed route when it edits anything, about 1.5 to 1.8 hours for the partition, and the partition's ECO is due in every run (shift hold -20.4 ps after the detailed route in r04).
+- The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (93 s in r04's partition sign-off beside the top's; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
+- A head report that arrives after its slot was released counts for slot n + 4 in the frozen RTL (run m01). It needs five slots in flight and is not fixed.
+- Mutant survivors: 101 in `head_frame` (not reached by any run) and, at the top, 102 and 104, argued unable to change an output (run m01).
+- The top's GDS holds every standard cell that both levels use twice, with identical shapes (run v01).
+- The top's global route left -39 ps of setup on a report path at the east end in r04 (-1 ps in r03), which the detailed route recovered (+7.2 ps); the margin there is thin.
+
+![routed partition](doc/img/pucch_head_routed.png)
+
+The routed partition of run r04 after its ECO: the four SRAMs in two stacks against the west and east edges, pins facing the lanes, the ingress pins in the middle of the north edge and the interface pins on the south edge. Both pictures are drawn by `make picture` from the levels' final databases, and the IR maps of the four placements by `make ir-maps` (`doc/img/ir/`).
 
 ## RTL freeze
 
 The RTL is frozen at commit b12adef, after the first full pass and the second review of the plan (R14 to R20 in doc/design_review.rst). From here on, a change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit message. Since the freeze the port checks of `sum_buf` changed (R21), so that they act once the block has seen its reset, and the correlator's stage A register now stores a pair with its parts swapped for stage B, which took the swap out of the stage B adders after run r01 missed setup there by 12.4 ps (commit 6ca991f).
-
-## Open
-
-- The BIST netlist simulation passed on r03's routed netlists (10 of 10 runs); its run with a wrong expected status failed as it must. Flat timing, the floorplan checks, the scan shift of every chain and the four-state simulation passed on r03.
-- The IR maps fail on the partition's share of the drop: VDD 1.023% against 0.6%, on one row rail under an SRAM that lies on the macro grid's halo edge and gets no via from the core straps (run r03). The partition's grid now reaches that rail (`flow/pdn_head.tcl`), which the next run has yet to judge. The sums of the four placements pass (worst 2.042%, 2.552% at 1.25 times, against 2.4% and 3%).
-- `signoff run --release` has not been run. Release 1.0 is not made: it needs one `make -j 2 signoff` from a clean checkout at the release commit, which now includes the partition's new grid.
-- The ECO stage costs one full detailed route when it edits anything (run e02), about 1.5 hours for the partition, and the partition's ECO is due in every run so far (shift hold -20.5 ps after the detailed route).
-- The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (85 to 89 s beside a layout run; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
-- A head report that arrives after its slot was released counts for slot n + 4 in the frozen RTL (run m01). It needs five slots in flight and is not fixed.
-- Mutant survivors: 101 in `head_frame` (not reached by any run) and, at the top, 102 and 104, argued unable to change an output (run m01).
-- The top's GDS holds every standard cell that both levels use twice, with identical shapes (run v01).
 
 ## Use
 
