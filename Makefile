@@ -212,9 +212,11 @@ own-checks: check-floorplan flat-timing ir-maps scan-sim xsim bist-sim
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each and the
 # project's own checks. The partition's sign-off needs only the partition, and
-# the own checks only the views, so under make -j 2 the first runs beside the
-# top's layout and the second beside the top's sign-off. Each step runs even
-# when another fails, and the target fails at the end if any of them did.
+# the own checks only the views, so under make -j 3 the first runs beside the
+# top's layout and the second beside both sign-off runs. The top's check levels
+# reads the partition's verdict from build/signoff/pucch_head, so the top's run
+# starts only once the partition's has ended. Each step runs even when another
+# fails, and the target fails at the end if any of them did.
 .PHONY: signoff-head signoff-top signoff-checks
 SIGNOFF_HEAD_JOBS ?= 4
 SIGNOFF_TOP_JOBS  ?= 6
@@ -223,7 +225,7 @@ SIGNOFF_FLAGS ?=
 signoff-head: route-head
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_head.failed
 	signoff run signoff/pucch_head.toml --out build/signoff/pucch_head -j $(SIGNOFF_HEAD_JOBS) $(SIGNOFF_FLAGS) || touch build/signoff/pucch_head.failed
-signoff-top: views
+signoff-top: views signoff-head
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_top.failed
 	signoff run signoff/pucch_top.toml --out build/signoff/pucch_top -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || touch build/signoff/pucch_top.failed
 signoff-checks: views
@@ -295,7 +297,8 @@ cases:
 	python3 model/make_cases.py
 
 # The README's pictures, from the placed partition and the routed levels
-picture: doc/img/pucch_head_placed.png doc/img/pucch_head_routed.png doc/img/pucch_top_routed.png
+IR_PICTURES := $(foreach i,0 1 2 3,doc/img/ir/ir_u_head$(i).png)
+picture: doc/img/pucch_head_placed.png doc/img/pucch_head_routed.png doc/img/pucch_top_routed.png $(IR_PICTURES)
 doc/img/pucch_head_placed.png: $(HEAD)/placed.png
 	mkdir -p $(@D)
 	convert $< -resize 480x -colors 32 -strip $@
@@ -303,3 +306,7 @@ doc/img/pucch_head_routed.png: $(HEAD)/final.png
 	convert $< -resize 640x -colors 64 -strip $@
 doc/img/pucch_top_routed.png: $(TOP)/final.png
 	convert $< -resize 1400x -colors 64 -strip $@
+# The IR maps of the four placements, drawn by the own check ir-maps
+$(IR_PICTURES): doc/img/ir/%.png: build/checks/%.png
+	mkdir -p $(@D)
+	cp $< $@

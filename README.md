@@ -79,7 +79,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | `make route-head`, `make route-top` | each level through clock tree, routing, the ECO of the last violations, fill and GDS, with its views and picture |
 | `make views` | the hand-off views of both levels in `build/views`, each read back and checked (`make check-views`) |
 | `make own-checks` | the project's checks on the routed databases: floorplan, flat timing, IR maps, scan shift, four-state simulation and memory BIST |
-| `make -j 2 signoff` | every level from RTL to GDS, then the sign-off command on both and the project's checks (outside CI); with `-j 2` the partition's sign-off runs beside the top's layout, and the project's checks beside the top's sign-off; `SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars |
+| `make -j 3 signoff` | every level from RTL to GDS, then the sign-off command on both and the project's checks (outside CI); with `-j 3` the partition's sign-off runs beside the top's layout, the top's sign-off waits for the partition's verdict, and the project's checks run beside both; `SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars |
 | `make cases` | regenerates `tests/cases` from the model |
 | `signoff run signoff/pucch_top.toml` | the sign-off of the top (`signoff/pucch_head.toml` for the partition) |
 
