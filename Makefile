@@ -307,6 +307,6 @@ doc/img/pucch_head_routed.png: $(HEAD)/final.png
 doc/img/pucch_top_routed.png: $(TOP)/final.png
 	convert $< -resize 1400x -colors 64 -strip $@
 # The IR maps of the four placements, drawn by the own check ir-maps
-$(IR_PICTURES): doc/img/ir/%.png: build/checks/%.png
+$(IR_PICTURES): doc/img/ir/%.png: build/checks/ir_maps.ok
 	mkdir -p $(@D)
-	cp $< $@
+	cp build/checks/$*.png $@
