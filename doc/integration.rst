@@ -103,7 +103,7 @@ Clocks
 
 In test mode a clock mux in each partition hands the ingress domain to `clk`, so shift has one scan clock. The ingress clocks may then run or stop. The SDC keeps them at 10 ns in shift only because the partition's timing model clocks its ingress pins from `ing_clk` in every mode.
 
-The core clock's tree starts at the `clk` pin and reaches the partitions' `clk` pins through the south channel. The sign-off of run s02 measured a clock latency of 597 ps at the top's registers, and the SS model of run v01 gives 177 to 765 ps from the `clk` pin to the registers of the strip, partitions included. The chip's clock tree should balance the strip against its neighbours with these figures in mind.
+The core clock's tree starts at the `clk` pin and reaches the partitions' `clk` pins through the south channel. The release run r04's sign-off of the top measured a mean `clk` arrival of 567.5 ps at the top's registers at SS (425.3 ps at TT, 342.9 ps at FF), a skew of 50.6 ps among them, and its 135 port registers within 19.2 ps of the mean; and the SS model of run v01 gives 177 to 765 ps from the `clk` pin to the registers of the strip, partitions included. The chip's clock tree should balance the strip against its neighbours with these figures in mind.
 
 Resets
 ------
@@ -165,7 +165,7 @@ The strip's SDC gives each port the budget below. The budget is the time left ou
      - 3 / 0 ns
      - 10 fF
 
-Inputs are driven by BUFx4_ASAP7_75t_L in the SDC. `test_mode` is static, and `scan_en` is 0 in func. Resets are bounded to one period of the clock they release into and have no hold check. In the first pass the east stream ports missed their budgets (setup -45 ps, hold -71 ps at FF, run s02), because their registers sit at the far end of the tree.
+Inputs are driven by BUFx4_ASAP7_75t_L in the SDC. `test_mode` is static, and `scan_en` is 0 in func. Resets are bounded to one period of the clock they release into and have no hold check. In the first pass the east stream ports missed their budgets (setup -45 ps, hold -71 ps at FF, run s02), because their registers sit at the far end of the tree. In the release run r04 they meet them: the top's worst setup is +23.1 ps, on `rpt_data[6]_reg` at the east end, and its worst hold +4.3 ps, on the report queue's SRAM data pin at FF.
 
 Power
 -----
@@ -209,31 +209,31 @@ The macros have only a typical Liberty view, so every power and drop figure here
      - at 1.25 times
      - run
    * - strip, sign-off power with each partition at its own run's power
-     - 131.9 mW (estimate)
-     - 164.9 mW (estimate)
-     - s02, s03
+     - 128.3 mW (estimate)
+     - 160.4 mW (estimate)
+     - r04
    * - one partition, sign-off power, four SRAMs 11.5 mW of it
-     - 29.1 mW (estimate)
-     - 36.4 mW (estimate)
-     - s01
+     - 28.0 mW (estimate)
+     - 35.1 mW (estimate)
+     - r04
    * - strip, the plan's workload used by the IR maps
      - 160 mW, 229 mA at 0.70 V, 16.3 mA per VDD pad
      - 200 mW, 286 mA, 20.4 mA per VDD pad
      - plan
    * - static drop of the top from the bumps, sign-off
-     - 0.989% (estimate)
+     - VDD 0.814%, VSS 1.019% (estimate)
      -
-     - s03
+     - r04
    * - static drop of the partition from its pins, sign-off
-     - 0.223% (estimate)
+     - VDD 0.205%, VSS 0.212% (estimate)
      -
-     - s01
-   * - worst placement, partition and top summed (`u_head0` VDD)
-     - 1.458% (estimate)
-     - 1.822% (estimate)
-     - own check on s02's databases
+     - r04
+   * - worst placement, partition and top summed (`u_head3` VDD)
+     - 1.618% (estimate)
+     - 2.023% (estimate)
+     - own check on r04's databases
 
-.. list-table:: Summed drop of each placement at 160 mW and 0.70 V, in percent (own check on s02's databases, estimates)
+.. list-table:: Summed drop of each placement at 160 mW and 0.70 V, in percent (own check on r04's databases, estimates); the partition's own share is 0.563% on VDD and 0.514% on VSS in every placement (limit 0.6%)
    :header-rows: 1
 
    * - placement
@@ -242,25 +242,25 @@ The macros have only a typical Liberty view, so every power and drop figure here
      - VSS
      - VSS at 1.25 times
    * - `u_head0`
-     - 1.458
-     - 1.822
-     - 1.048
-     - 1.309
+     - 1.376
+     - 1.720
+     - 1.150
+     - 1.437
    * - `u_head1`
-     - 1.022
-     - 1.277
-     - 1.064
-     - 1.331
+     - 1.253
+     - 1.566
+     - 1.014
+     - 1.268
    * - `u_head2`
-     - 0.977
-     - 1.222
-     - 0.998
-     - 1.247
+     - 1.077
+     - 1.346
+     - 1.155
+     - 1.443
    * - `u_head3`
-     - 1.325
-     - 1.657
-     - 1.118
-     - 1.398
+     - 1.618
+     - 2.023
+     - 1.079
+     - 1.349
 
 The pictures of the four maps are in `doc/img/ir/`.
 
@@ -302,7 +302,7 @@ Each engine runs March C- on its SRAMs at the speed of `clk`, and takes the SRAM
 4. Load MBIST_STATUS (0x9) and read its 11 bits. A pass reads busy 0, done 0b11111 and fail 0 (0x03E).
 5. Write both configuration banks again before traffic, because the top's engine overwrites the block tables in the sum buffer.
 
-A start while any engine runs is dropped. `trst_n` stops every engine and clears the done bits, and keeps the fail bits. In run b02 this procedure passed on the synthesized netlists of the frozen RTL: a clean run read 0x03E, its done bits were seen 3,080 `clk` cycles after Update-DR with one poll every 320 cycles, and a stuck cell in any engine's macros set that engine's fail bit alone. The routed netlists have not been run.
+A start while any engine runs is dropped. `trst_n` stops every engine and clears the done bits, and keeps the fail bits. In the release run r04 this procedure passed on the routed netlists of the strip (the top's and four copies of the partition's, with the SRAM models): a clean run read 0x03E, its done bits were seen 3,080 `clk` cycles after Update-DR with one poll every 320 cycles, a stuck cell in one macro of each partition and in each top macro set that engine's fail bit alone, and two runs aborted by `trst_n` read the expected status (10 of 10 runs, `make bist-sim`).
 
 Scan
 ~~~~
@@ -314,10 +314,10 @@ The four partitions shift identical data from one set of scan inputs, and the to
 
    * - top port
      - carries
-     - chains and length (first pass)
+     - chains and length
    * - `scan_in[7:0]`
      - broadcast to `scan_in[7:0]` of all four heads
-     - 8 partition chains of 1,150 and 1,151 flops (run h12)
+     - 8 partition chains of 1,147 and 1,148 flops (run r04)
    * - `scan_out[7:0]`
      - the XOR of heads 0 to 2, chain by chain
      - partition length + 2 cycles
@@ -326,7 +326,7 @@ The four partitions shift identical data from one set of scan inputs, and the to
      - partition length + 2 cycles
    * - `scan_in[11:8]` to `scan_out[19:16]`
      - the top's own 4 chains
-     - 698 and 699 flops (run t07)
+     - 761 and 762 flops (run r04)
 
 Every hop of a chain is an SDFH, whose QN inverts, so an output repeats its input inverted when the chain's flop count is odd. With three identical copies the XOR of heads 0 to 2 equals one copy's response, so a fault in any one of them shows on `scan_out[7:0]`. A fault present at the same bit in exactly two of them cancels, and head 3 alone on `scan_out[15:8]` shows a fault common to every copy.
 
@@ -334,10 +334,10 @@ Shift procedure:
 
 1. Hold `test_mode` at 1 for the whole test, `rst_n` and `ing0_rst_n` to `ing3_rst_n` at 1, and `trst_n` at 0.
 2. Run `clk` at 10 ns and set `scan_en` to 1.
-3. Shift 1,153 cycles to load or unload every chain, the longest partition chain plus the two stages at the west end.
+3. Shift 1,150 cycles to load or unload every chain, the longest partition chain plus the two stages at the west end.
 4. Set `scan_en` to 0 for the capture cycles, with `test_mode` still at 1.
 
-The scan shift simulation shifted all 28 chains of the first pass's routed databases, and a cut chain failed as it must (README, run s02). Capture has not been simulated and no test patterns have been generated. The chains of the next pass keep each clock domain together and are reordered along the clock tree, so their lengths must be taken from its `reports/scan_chains.txt`.
+In the release run r04 the scan shift simulation shifted all 20 outputs of the strip's routed netlists (1,406 cycles) and the partition's 8 chains alone, and a chain cut in a copy of the partition failed at its own output alone, as it must. Capture has not been simulated and no test patterns have been generated. The chains are reordered along the clock tree in each run, so their lengths are taken from each level's `reports/scan_chains.txt`.
 
 Hand-off views
 --------------
@@ -414,6 +414,6 @@ Points to note in these views:
 Sign-off status
 ---------------
 
-The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Release 1.0 is built at commit 5e7df85 by run r04 (one `make signoff` from a clean checkout with the release bars). There `pucch_head` passed `signoff run --release` with 29 checks (worst setup +3.4 ps, hold +2.3 ps, 28.04 mW, drop 0.212%); the top's release run had no verdict when this note was written, and the top stands signed off on r03's layout (29 checks, `levels` included: setup +21.2 ps, hold +1.9 ps, drop 1.019%). The project's IR maps failed on the partition's share in r03 (1.023% against 0.6%, one row rail under an SRAM); r04's grid gives that rail its vias, and r04's maps had not run when this note was written.
+The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Release 1.0 is commit f142333. Its design and every input of the flow are those of commit 5e7df85, which the release run r04 built from a clean checkout with the release bars; f142333 changes only make's order of the two levels' sign-off runs. In r04 `pucch_head` passed `signoff run --release` with 29 checks (worst setup +3.4 ps, hold +2.3 ps, 28.04 mW, drop 0.212%). The top's first release run started before the partition's had written its verdict, so its check `levels` failed and its power left the partitions out; run again on the same build after the partition's run, it passed with 30 checks (setup +23.1 ps, hold +4.3 ps, 128.3 mW for the strip, drop 1.019%). Every project check passed on r04's databases: the floorplan of both levels, flat timing, the IR maps of the four placements, scan shift, four-state simulation and BIST.
 
-The power and drop figures of this note that rest on the SRAM's typical-only model are estimates. The figures of the views' checks above come from the first pass (run v01). The views of run r03 were built by `make views` and passed all 14 of its checks (`make check-views`: LEF and GDS of both levels, the timing models at SS, TT and FF, and the SDC of both modes), with their checksum manifest in `build/views/manifest.sha256`.
+The power and drop figures of this note that rest on the SRAM's typical-only model are estimates. The figures of the views' checks above come from the first pass (run v01). The views of runs r03 and r04 were built by `make views` and passed all 14 of their checks (`make check-views`: LEF and GDS of both levels, the timing models at SS, TT and FF, and the SDC of both modes), with their checksum manifest in `build/views/manifest.sha256`.

@@ -1,7 +1,7 @@
 r04: release 1.0, one make signoff from a clean checkout with the release bars
 ============================================================================
 
-We cloned commit 5e7df85 into an empty checkout, linked `build/` to an empty folder under /var/cache, and started `make -j 2 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff` at 03:22. The run was not restarted and took no commit after it started, so every result below comes from 5e7df85. Since r03 the partition's power grid has changed (commit 92bfa13: the macro grid's halo is one row less at the SRAMs' south and north edges, so that the core's M5 straps reach the row rail below each SRAM stack), and the sign-off command runs with `--release`. The RTL, constraints and every other stage are the same as r03's.
+Commit 5e7df85 was cloned into an empty checkout with `build/` linked to an empty folder under /var/cache, and the run `make -j 2 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff` started at 03:22. The run was not restarted and took no commit after it started, so every result below comes from 5e7df85. Since r03 the partition's power grid has changed (commit 92bfa13: the macro grid's halo is one row less at the SRAMs' south and north edges, so that the core's M5 straps reach the row rail below each SRAM stack), and the sign-off command runs with `--release`. The RTL, constraints and every other stage are the same as r03's.
 
 Timeline
 --------
@@ -26,7 +26,9 @@ Timeline
    * - sign-off of the partition (`-j 4 --release`), beside the views and the top's sign-off
      - 07:45 to 08:47
    * - views and their checks; sign-off of the top (`-j 8 --release`) and the project's checks
-     - views and their checks 07:50 to 08:15; the top's sign-off from 08:15, with no verdict when this record was written; the project's checks from 08:47 (make -j 2 gave them the partition's slot)
+     - views and their checks 07:50 to 08:15; the top's sign-off 08:15 to 09:11 (FAIL, see below); the project's checks from 08:47 (make -j 2 gave them the partition's slot), cut off when the machine's session ended
+   * - the top's sign-off run again on the same build (`-j 6 --release`), and `make own-checks`
+     - sign-off 10:03 to 11:24 (SIGNOFF PASS); own checks 10:03 to 11:59, all pass
 
 Partition
 ---------
@@ -102,18 +104,84 @@ The top's final database holds 122,944 instances at 74.1% utilization, with +7 p
 Sign-off of the top
 ~~~~~~~~~~~~~~~~~~~
 
-`signoff run signoff/pucch_top.toml --out build/signoff/pucch_top -j 8 --release` started at 08:15. When this record was written no check of it had failed, and it was still running (r03's took 78 minutes, most of it in drc and mutants). Its verdict is not part of this record.
+`signoff run signoff/pucch_top.toml --out build/signoff/pucch_top -j 8 --release` started at 08:15, while the partition's run (07:42 to 08:40) had not yet written its report. It ended at 09:11 with two failures:
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pucch_head: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 16.168, recorded as 128.33 (within 2.57)
+   SIGNOFF FAIL pucch_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Diagnosis: the GDS that both runs name is the same file (equal SHA-256 in both reports' inputs), and the partition's report says PASS, so the top's run read the partition's folder before the partition's run had written its verdict. Without that run each partition counted no power of its own, which gave 16.2 mW, the top's alone, against the strip's 128.3 mW of r03's record. `signoff run --only levels` on the same build after 08:40 passed. In the Makefile `signoff-top` depended only on the views, so `make -j 2` started it as soon as the views were built. Fix: commit cc18f31 makes `signoff-top` depend on `signoff-head`.
+
+The same command, run again on r04's build at 10:03 with the partition's passing folder in place (`-j 6`, at low priority beside run r05):
+
+::
+
+   PASS  mutants      2 of 2 items passed, 4275 s
+   PASS  drc          3 of 3 items passed, 4881 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_slot_cycles=62304 synth_cells=17770 die_area_um2=97902 core_area_um2=97517 cell_area_um2=2991.8 wire_length_um=2.2066e+05 power_mw=128.33 period_ns=1 setup_slack_ns=0.023121 hold_slack_ns=0.004274 timed_endpoints=17218 exceptions=17 excepted_endpoints=7224 max_delays_ns=33.035 die_aspect=5.005
+   SIGNOFF PASS pucch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r03 (`--record`)
+     - r04 (release bars)
+   * - worst setup, func SS
+     - +21.2 ps
+     - +23.1 ps, `u_rpt_tx.rpt_skid_valid_reg` to `rpt_data[6]_reg`
+   * - worst hold, func and shift FF
+     - +1.9 ps
+     - +4.3 ps, `det_rpt_word[56]_reg` to the report queue SRAM's `wd_in[56]`
+   * - clock latency, skew, port registers to the mean (SS)
+     - 568 ps, 46 ps, 37.8 ps
+     - 567.5 ps, 50.6 ps, 19.2 ps (0 of 135 over 50 ps)
+   * - power of the strip, drop VDD and VSS
+     - 128.3 mW, 1.019% (VSS)
+     - 128.3 mW, 0.814% and 1.019%
+   * - mutants, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - deck
+     - 0 judged
+     - 0 judged (286,472 markers of 18 rules that stock blocks also break; 196 of 980 windows)
+
+The bench's 12 runs took 102 s at low priority beside run r05 (note: over 40 s makes gatesim and mutants slow); the check passes. `--record` cannot be combined with `--release`; the record check found every figure within 2% of `runs/signoff.csv`, which is unchanged.
 
 Project's checks
 ----------------
 
-`make -j 2` gave the project's checks a job slot only once the partition's sign-off had ended, at 08:47. When this record was written:
+`make -j 2` gave the project's checks a job slot only once the partition's sign-off had ended, at 08:47, and the run was cut off during the four-state simulation of the netlists when the machine's session ended. `make own-checks` then ran on r04's build from 10:03 at low priority; it reran no stage of the flow. Results, from `build/checks`:
 
-- Scan shift of the partition: `SCAN PASS: 8 of 8 outputs shift their chain`; the chain cut in a copy of the partition fails at its own output alone (7 of 8 outputs pass), as it must.
-- The strip's scan shift simulation (31 minutes in r03) was running; the floorplan checks, flat timing, the IR maps of the four placements, the four-state simulation and the BIST simulation had not run.
+::
+
+   check_floorplan: pucch_head matches the plan     (8 chains of 1,147 and 1,148 flops; LVT 27.0%, RVT 67.0%, SLVT 6.0%)
+   check_floorplan: pucch_top matches the plan      (4 chains of 761 and 762 flops; LVT 27.9%, RVT 60.6%, SLVT 11.5%)
+   mode   corner check     own_wns   flat_wns    own_tns   flat_tns    all_wns
+   func   ss     setup        26.8       26.8        0.0        0.0       19.6
+   func   ff     hold         15.6       15.6        0.0        0.0       15.1
+   shift  ff     hold         12.9       12.9        0.0        0.0       12.8
+   flat_timing: PASS
+   u_head3    VDD      0.563   1.259   1.618    2.023  108.0, 20.0
+   ir_maps: PASS
+   SCAN PASS: 8 of 8 outputs shift their chain                  (partition)
+   SCAN FAIL: 7 of 8 outputs shift their chain                  (cut chain, required to fail at scan_out[3])
+   SCAN PASS: 20 of 20 outputs shift their chain                (strip, 1,406 cycles, 1,748 s of simulation)
+   XSIM PASS: 2 of 2 runs without unknown control outputs       (RTL and routed netlists)
+   BIST PASS: 10 of 10 runs read the expected status            (routed netlists of the strip)
+   BIST FAIL: 0 of 1 runs read the expected status              (wrong expected status, required to fail on head 1's done word)
+
+The IR maps scale each level to the plan's 160 mW and add the top's drop at each placement to the partition's own map. The partition's share fell from 1.023% in r03 to 0.563% (limit 0.6%) with the grid of 92bfa13; the worst sum is `u_head3` VDD at 1.618% (2.023% at 1.25 times, limits 2.4% and 3%). Pictures in `doc/img/ir/`.
 
 Not done in this record
 -----------------------
 
-- The top's release verdict and the project's checks above, which were still running.
-- The IR maps are the check that the grid change of 92bfa13 was made for; the sign-off command's own drop of the partition (0.212%) is not the same figure, since the maps scale each level to the workload's 160 mW and add the top's drop at each placement.
+- The run that the release commit f142333 gets from one `make signoff` is r05; this record does not give its result.
+- Capture in scan mode is not simulated, and no test patterns are generated.

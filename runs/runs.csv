@@ -52,3 +52,6 @@ r03,520e5b8,pucch_top,signoff,0.021215,,0.001903,,0,97902.0,20516,signoff run --
 c08,5e7df85,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 25 min beside the release run r04
 r04,5e7df85,pucch_head,signoff,0.003441,,0.002293,,0,10435.5,108489,release run: clean checkout make -j 2 signoff with SIGNOFF_FLAGS=--release; SIGNOFF PASS with the release bars (29 checks incl. record within 2%); power 28.04 mW IR 0.212% (0.386% in r03, new grid); ECO 102 func and 19 shift hold buffers
 r04,5e7df85,pucch_top,route,0.0072,,0.0043,,0,72283.9,122944,release run: GRT -39 ps setup on a report path; DR 0 markers; ECO on the final views had nothing to repair; release sign-off running at the time of the record
+r04,5e7df85,pucch_top,signoff,0.023121,,0.004274,,0,97902.0,122944,first release sign-off started beside the partition's: FAIL on levels (no finished partition run) and record (power 16.2 mW without the partitions); make order fixed in cc18f31
+r04,5e7df85,pucch_top,signoff,0.023121,,0.004274,,0,97902.0,122944,the same command rerun on r04's build after the partition's verdict: SIGNOFF PASS with the release bars (30 checks incl. levels and record); strip 128.3 mW; drop 0.814% VDD 1.019% VSS
+r04,5e7df85,both,checks,,,,,,,,make own-checks on r04's databases: floorplan both levels; flat timing PASS; IR maps PASS (partition 0.563% worst sum u_head3 VDD 1.618%); scan 8/8 and 20/20 (cut chain fails); xsim 2/2; BIST 10/10 (wrong status fails)

@@ -10,28 +10,38 @@ The routed top `pucch_top` of run r04: four copies of `pucch_head` placed R0 fro
 
 ## Release 1.0
 
-Release 1.0 is built at commit 5e7df85. Run r04 built it from a clean checkout with one `make -j 2 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff`, started at 03:22 with `build/` linked to an empty folder, and every figure below comes from that run unless the table says otherwise. Run record `runs/r04_release.rst`.
+Release 1.0 is commit f142333. Its design and every input of the flow are those of commit 5e7df85, which run r04 built from a clean checkout with one `make -j 2 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff`, started at 03:22 with `build/` linked to an empty folder; f142333 changes only make's order of the two levels' sign-off runs and the copy of the IR pictures. Every figure below comes from r04. Run record `runs/r04_release.rst`.
 
 - `pucch_head`: `signoff run --release` gave **SIGNOFF PASS** (29 checks, `record` among them: the figures lie within 2% of `runs/signoff.csv`).
-- `pucch_top`: its `signoff run --release` was still running when this commit was made (started at 08:15; r03's took 78 minutes). Its layout is routed with 0 markers, and the flow's ECO on the partition's final views found nothing to repair (+7.2 ps setup, +4.3 ps hold on the flow's extraction). Until its verdict is recorded, the top stands signed off on r03's layout only (SIGNOFF PASS with `--record`, 29 checks), and release 1.0 is not complete.
-- The project's own checks were still running when this commit was made; see Open.
+- `pucch_top`: r04's make started the top's sign-off while the partition's was still running, so the top's check `levels` found no finished partition run on the partition's GDS and failed, and its power counted the partitions at 0 mW, which failed `record` (16.2 mW against 128.3 mW). Commit cc18f31 makes the top's sign-off wait for the partition's. The same command run again on r04's build after the partition's verdict gave **SIGNOFF PASS** (30 checks, `levels` and `record` among them).
+- The project's own checks all passed on r04's databases (`make own-checks`).
+- Run r05, a clean checkout of f142333 with one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff` (started at 10:03), was in its sign-off runs at this commit. Its routed netlists and DEF files of both levels are byte for byte those of r04; its verdicts are not part of this commit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| testbench, 12 runs | BENCH PASS | pass at both levels | r04, 5e7df85; CI c08 |
+| testbench, 12 runs | BENCH PASS | pass at both levels | r04, 5e7df85; CI c09 |
 | throughput, `slot_cycles` | at most 71,400 | 62,304 | r04, 5e7df85 |
-| mutants caught | 26 of 30 and 14 of 20 | partition 28 and 19; top 26 and 18 (r03) | r04, 5e7df85; top r03, 520e5b8 |
-| line and branch coverage | 90% | partition 100% and 100%; top 99.79% and 99.66% (r03) | r04, 5e7df85; top r03 |
+| mutants caught | 26 of 30 and 14 of 20 | partition 28 and 19; top 26 and 18 | r04, 5e7df85 |
+| line and branch coverage | 90% | partition 100% and 100%; top 99.79% and 99.66% | r04, 5e7df85 |
 | partition size | 43,400 instances (first estimate 23,000) | 42,887 cells after synthesis at `LANES` = 5 | r04, 5e7df85 |
 | partition setup and hold | 0 ps | setup +3.4 ps (`cfg_data[20]` input budget), hold +2.3 ps (shift FF) | r04, 5e7df85 |
-| top setup and hold | 0 ps | flow +7.2 ps and +4.3 ps (r04); sign-off +21.2 ps and +1.9 ps (r03) | r04 flow; sign-off r03, 520e5b8 |
-| power, partition | | 28.04 mW (estimate: the SRAM has only a typical view) | r04, 5e7df85 |
-| static IR drop, partition | 0.6% | 0.212% (1.48 mV; 0.386% in r03) | r04, 5e7df85 |
-| top power and IR drop | | 128.3 mW for the strip (estimate), top drop 1.019% | r03, 520e5b8 |
-| static IR drop, four placements | 2.4% at the workload (3% at 1.25 times) | own check of r04 not finished at this commit; r03: sums pass (worst 2.042%, 2.552% at 1.25 times), partition share failed (1.023%), which the grid of 5e7df85 addresses | r03, 520e5b8 |
+| top setup and hold | 0 ps | setup +23.1 ps (report path at the east end), hold +4.3 ps (report queue SRAM, FF) | r04, 5e7df85 |
+| port registers against the mean clock arrival | at most 50 ps | 19.2 ps at SS, 0 of 135 over | r04, 5e7df85 |
+| power | | partition 28.04 mW; strip 128.3 mW (estimates: the SRAM has only a typical view) | r04, 5e7df85 |
+| static IR drop, sign-off | partition 0.6%, top 1.8% | partition 0.212% (1.48 mV); top 1.019% (VSS, 7.14 mV at `u_head1`) | r04, 5e7df85 |
+| static IR drop, four placements (own check) | 2.4% at the workload (3% at 1.25 times), partition share 0.6% | worst `u_head3` VDD 1.618% at (108.0, 20.0) um of the partition, 2.023% at 1.25 times; partition share 0.563% | r04, 5e7df85 |
 | routing markers | none | 0 at both levels | r04, 5e7df85 |
-| outline | 700 x 137.3 to 142.8 um, at most 98,000 um2 | 700 x 139.86 um, 97,902 um2 | r03, r04 (same floorplan) |
+| outline | 700 x 137.3 to 142.8 um, at most 98,000 um2 | 700 x 139.86 um, 97,902 um2 | r04, 5e7df85 |
 | shift hold buffers, partition | well under 1,000 | 504 (430 at the tree, 55 at global route, 19 in the ECO; first pass trial 8,957) | r04, 5e7df85 |
+
+Summed drop of each placement (own check `make ir-maps` on r04's databases, the plan's 160 mW at 0.70 V; worst point in the partition's coordinates, um; pictures in `doc/img/ir/`):
+
+| placement | VDD | at 1.25 times | worst point | VSS | at 1.25 times | worst point |
+|---|---|---|---|---|---|---|
+| `u_head0` | 1.376% | 1.720% | (8.4, 82.6) | 1.150% | 1.437% | (105.4, 19.7) |
+| `u_head1` | 1.253% | 1.566% | (108.0, 20.0) | 1.014% | 1.268% | (129.4, 82.2) |
+| `u_head2` | 1.077% | 1.346% | (65.1, 15.7) | 1.155% | 1.443% | (105.4, 19.7) |
+| `u_head3` | 1.618% | 2.023% | (108.0, 20.0) | 1.079% | 1.349% | (129.4, 82.2) |
 
 Worst paths of the sign-off runs (r04, in sta):
 
@@ -39,26 +49,28 @@ Worst paths of the sign-off runs (r04, in sta):
 partition setup func SS  +0.0034 ns  cfg_data[20] -> cfg_data_q[20]_reg
 partition hold  shift FF +0.0023 ns  u_corr_buf.g_macro[0].u_sram.wdata[53]_reg -> u_cfg_bank.g_bank[1].g_block[3].symbols[67]_reg/SI
 partition hold  func FF  +0.0060 ns  u_corr_buf.g_macro[0].u_sram.wdata[53]_reg -> u_corr_buf.g_macro[0].u_sram.u_mem/wd_in[53]
+top       setup func SS  +0.0231 ns  u_rpt_tx.rpt_skid_valid_reg -> rpt_data[6]_reg/D
+top       hold  func FF  +0.0043 ns  det_rpt_word[56]_reg -> u_rpt_queue.u_sram.u_mem/wd_in[56]
+top       hold  shift TT +0.0179 ns  u_mbist.mismatch[67]_reg -> u_mbist.mismatch[70]_reg/SI
 ```
 
 ### Closed
 
 - Both levels laid out from a clean checkout by one `make signoff` (r04): 0 router markers at both levels; the partition's ECO (102 func and 19 shift hold buffers) rerouted clean; the top needed no ECO.
-- `pucch_head` signed off with the release bars (SIGNOFF PASS, `--release`), with drop 0.212% after the grid fix of the row rail under the SRAMs.
+- `pucch_head` and `pucch_top` signed off with the release bars (SIGNOFF PASS, `--release`; the top's verdict from its second run on r04's build, see above).
+- The project's own checks on r04's databases: floorplan of both levels (plan, chains, Vt mix), flat timing (func SS setup +26.8 ps, func FF hold +15.6 ps, shift FF hold +12.9 ps at the top's own paths, flat equal, margin 10 ps), the IR maps of the four placements (table above), scan shift of the partition's 8 chains and of all 20 outputs of the strip (the cut chain fails at its own output alone, as it must), four-state simulation of the RTL and of the routed netlists (2 of 2 runs each), and BIST of all 19 macros through the TAP on the routed netlists (10 of 10 runs; the run with a wrong expected status fails as it must).
 - The views of both levels built and passed all 14 of their checks (`make check-views`).
-- Scan shift of the partition's 8 chains passed on r04, and the chain cut in a copy fails at its own output alone (7 of 8 outputs pass), as it must.
-- CI c08 at 5e7df85 passed from a fresh clone with an empty HOME in 25 minutes.
+- `signoff/pending` is empty.
 
 ### Open
 
-- The top's `signoff run --release` on r04 had no verdict yet at this commit (see above).
-- The project's checks on r04 still running at this commit: the strip's scan shift, the floorplan checks, flat timing, the IR maps of the four placements (whose partition share failed in r03 and is the reason for the grid change), four-state simulation and BIST. They passed on r03, except the IR maps' partition share. `signoff/pending` keeps their rows until r04's results are recorded.
+- Run r05's verdicts from one `make signoff` at the release commit (see above).
 - The ECO stage costs one full detailed route when it edits anything, about 1.5 to 1.8 hours for the partition, and the partition's ECO is due in every run (shift hold -20.4 ps after the detailed route in r04).
-- The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (93 s in r04's partition sign-off beside the top's; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
+- The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (93 s in r04's partition sign-off and 102 s in the top's second run, beside other runs; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
 - A head report that arrives after its slot was released counts for slot n + 4 in the frozen RTL (run m01). It needs five slots in flight and is not fixed.
 - Mutant survivors: 101 in `head_frame` (not reached by any run) and, at the top, 102 and 104, argued unable to change an output (run m01).
 - The top's GDS holds every standard cell that both levels use twice, with identical shapes (run v01).
-- The top's global route left -39 ps of setup on a report path at the east end in r04 (-1 ps in r03), which the detailed route recovered (+7.2 ps); the margin there is thin.
+- The top's global route left -39 ps of setup on a report path at the east end in r04 (-1 ps in r03), which the detailed route recovered (+23.1 ps in sign-off); the margin there is thin before detailed routing.
 
 ![routed partition](doc/img/pucch_head_routed.png)
 
