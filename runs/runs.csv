@@ -55,3 +55,4 @@ r04,5e7df85,pucch_top,route,0.0072,,0.0043,,0,72283.9,122944,release run: GRT -3
 r04,5e7df85,pucch_top,signoff,0.023121,,0.004274,,0,97902.0,122944,first release sign-off started beside the partition's: FAIL on levels (no finished partition run) and record (power 16.2 mW without the partitions); make order fixed in cc18f31
 r04,5e7df85,pucch_top,signoff,0.023121,,0.004274,,0,97902.0,122944,the same command rerun on r04's build after the partition's verdict: SIGNOFF PASS with the release bars (30 checks incl. levels and record); strip 128.3 mW; drop 0.814% VDD 1.019% VSS
 r04,5e7df85,both,checks,,,,,,,,make own-checks on r04's databases: floorplan both levels; flat timing PASS; IR maps PASS (partition 0.563% worst sum u_head3 VDD 1.618%); scan 8/8 and 20/20 (cut chain fails); xsim 2/2; BIST 10/10 (wrong status fails)
+c09,fb0c19c,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 33 min beside the release run r05
