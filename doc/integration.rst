@@ -414,6 +414,6 @@ Points to note in these views:
 Sign-off status
 ---------------
 
-The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Release 1.0 is commit f142333. Its design and every input of the flow are those of commit 5e7df85, which the release run r04 built from a clean checkout with the release bars; f142333 changes only make's order of the two levels' sign-off runs. In r04 `pucch_head` passed `signoff run --release` with 29 checks (worst setup +3.4 ps, hold +2.3 ps, 28.04 mW, drop 0.212%). The top's first release run started before the partition's had written its verdict, so its check `levels` failed and its power left the partitions out; run again on the same build after the partition's run, it passed with 30 checks (setup +23.1 ps, hold +4.3 ps, 128.3 mW for the strip, drop 1.019%). Every project check passed on r04's databases: the floorplan of both levels, flat timing, the IR maps of the four placements, scan shift, four-state simulation and BIST.
+The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Release 1.0 is commit f142333. Its design and every input of the flow are those of commit 5e7df85, which the release run r04 built from a clean checkout with the release bars; f142333 changes only make's order of the two levels' sign-off runs. In r04 `pucch_head` passed `signoff run --release` with 29 checks (worst setup +3.4 ps, hold +2.3 ps, 28.04 mW, drop 0.212%). The top's first release run started before the partition's had written its verdict, so its check `levels` failed and its power left the partitions out; run again on the same build after the partition's run, it passed with 30 checks (setup +23.1 ps, hold +4.3 ps, 128.3 mW for the strip, drop 1.019%). Every project check passed on r04's databases: the floorplan of both levels, flat timing, the IR maps of the four placements, scan shift, four-state simulation and BIST. Run r05 then built f142333 from a clean checkout with one `make signoff` and the release bars: SIGNOFF PASS at both levels with the same figures, r04's routed netlists byte for byte, and every project check passed.
 
 The power and drop figures of this note that rest on the SRAM's typical-only model are estimates. The figures of the views' checks above come from the first pass (run v01). The views of runs r03 and r04 were built by `make views` and passed all 14 of their checks (`make check-views`: LEF and GDS of both levels, the timing models at SS, TT and FF, and the SDC of both modes), with their checksum manifest in `build/views/manifest.sha256`.

@@ -56,3 +56,5 @@ r04,5e7df85,pucch_top,signoff,0.023121,,0.004274,,0,97902.0,122944,first release
 r04,5e7df85,pucch_top,signoff,0.023121,,0.004274,,0,97902.0,122944,the same command rerun on r04's build after the partition's verdict: SIGNOFF PASS with the release bars (30 checks incl. levels and record); strip 128.3 mW; drop 0.814% VDD 1.019% VSS
 r04,5e7df85,both,checks,,,,,,,,make own-checks on r04's databases: floorplan both levels; flat timing PASS; IR maps PASS (partition 0.563% worst sum u_head3 VDD 1.618%); scan 8/8 and 20/20 (cut chain fails); xsim 2/2; BIST 10/10 (wrong status fails)
 c09,fb0c19c,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 33 min beside the release run r05
+r05,f142333,pucch_head,signoff,0.003441,,0.002293,,0,10435.5,108489,release 1.0: clean checkout make -j 3 signoff with SIGNOFF_FLAGS=--release; SIGNOFF PASS (29 checks); figures and routed netlists equal to r04
+r05,f142333,pucch_top,signoff,0.023121,,0.004274,,0,97902.0,122944,release 1.0: SIGNOFF PASS with the release bars after the partition's verdict (30 checks incl. levels and record); strip 128.3 mW; own checks all pass

@@ -10,16 +10,17 @@ The routed top `pucch_top` of run r04: four copies of `pucch_head` placed R0 fro
 
 ## Release 1.0
 
-Release 1.0 is commit f142333. Its design and every input of the flow are those of commit 5e7df85, which run r04 built from a clean checkout with one `make -j 2 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff`, started at 03:22 with `build/` linked to an empty folder; f142333 changes only make's order of the two levels' sign-off runs and the copy of the IR pictures. Every figure below comes from r04. Run record `runs/r04_release.rst`.
+Release 1.0 is commit f142333. Run r05 built it from a clean checkout with one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff`, started at 10:03 with `build/` linked to an empty folder and ended at 15:46: **SIGNOFF PASS** at both levels with the release bars, and every project check passed. Run record `runs/r05_release.rst`.
 
-- `pucch_head`: `signoff run --release` gave **SIGNOFF PASS** (29 checks, `record` among them: the figures lie within 2% of `runs/signoff.csv`).
-- `pucch_top`: r04's make started the top's sign-off while the partition's was still running, so the top's check `levels` found no finished partition run on the partition's GDS and failed, and its power counted the partitions at 0 mW, which failed `record` (16.2 mW against 128.3 mW). Commit cc18f31 makes the top's sign-off wait for the partition's. The same command run again on r04's build after the partition's verdict gave **SIGNOFF PASS** (30 checks, `levels` and `record` among them).
-- The project's own checks all passed on r04's databases (`make own-checks`).
-- Run r05, a clean checkout of f142333 with one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff` (started at 10:03), was in its sign-off runs at this commit. Its routed netlists and DEF files of both levels are byte for byte those of r04; its verdicts are not part of this commit.
+The design and every input of the flow are those of commit 5e7df85, which run r04 built the same way; f142333 changes only make's order of the two levels' sign-off runs and the copy of the IR pictures. r05's routed netlists and DEF files of both levels are byte for byte r04's, and so are its sign-off figures, its IR maps and its flat timing, so the figures below, taken from r04 (run record `runs/r04_release.rst`), are r05's too.
+
+- `pucch_head`: `signoff run --release` gave **SIGNOFF PASS** in r04 and in r05 (29 checks, `record` among them: the figures lie within 2% of `runs/signoff.csv`).
+- `pucch_top`: **SIGNOFF PASS** with the release bars in r05 (30 checks, `levels` and `record` among them). r04's make had started the top's sign-off while the partition's was still running, so the top's check `levels` found no finished partition run on the partition's GDS and failed, and its power counted the partitions at 0 mW, which failed `record` (16.2 mW against 128.3 mW). Commit cc18f31 makes the top's sign-off wait for the partition's. The same command run again on r04's build after the partition's verdict gave **SIGNOFF PASS** (30 checks, `levels` and `record` among them).
+- The project's own checks all passed on the databases of r04 and of r05 (`make own-checks`, run by `make signoff` in r05).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| testbench, 12 runs | BENCH PASS | pass at both levels | r04, 5e7df85; CI c09 |
+| testbench, 12 runs | BENCH PASS | pass at both levels | r04, 5e7df85; r05, f142333; CI c09 |
 | throughput, `slot_cycles` | at most 71,400 | 62,304 | r04, 5e7df85 |
 | mutants caught | 26 of 30 and 14 of 20 | partition 28 and 19; top 26 and 18 | r04, 5e7df85 |
 | line and branch coverage | 90% | partition 100% and 100%; top 99.79% and 99.66% | r04, 5e7df85 |
@@ -56,15 +57,14 @@ top       hold  shift TT +0.0179 ns  u_mbist.mismatch[67]_reg -> u_mbist.mismatc
 
 ### Closed
 
-- Both levels laid out from a clean checkout by one `make signoff` (r04): 0 router markers at both levels; the partition's ECO (102 func and 19 shift hold buffers) rerouted clean; the top needed no ECO.
-- `pucch_head` and `pucch_top` signed off with the release bars (SIGNOFF PASS, `--release`; the top's verdict from its second run on r04's build, see above).
+- Both levels laid out and signed off from a clean checkout by one `make signoff` at the release commit (r05, 5 h 43 min); r04 gave the same layout: 0 router markers at both levels; the partition's ECO (102 func and 19 shift hold buffers) rerouted clean; the top needed no ECO.
+- `pucch_head` and `pucch_top` signed off with the release bars (SIGNOFF PASS, `--release`) in r05.
 - The project's own checks on r04's databases: floorplan of both levels (plan, chains, Vt mix), flat timing (func SS setup +26.8 ps, func FF hold +15.6 ps, shift FF hold +12.9 ps at the top's own paths, flat equal, margin 10 ps), the IR maps of the four placements (table above), scan shift of the partition's 8 chains and of all 20 outputs of the strip (the cut chain fails at its own output alone, as it must), four-state simulation of the RTL and of the routed netlists (2 of 2 runs each), and BIST of all 19 macros through the TAP on the routed netlists (10 of 10 runs; the run with a wrong expected status fails as it must).
 - The views of both levels built and passed all 14 of their checks (`make check-views`).
 - `signoff/pending` is empty.
 
 ### Open
 
-- Run r05's verdicts from one `make signoff` at the release commit (see above).
 - The ECO stage costs one full detailed route when it edits anything, about 1.5 to 1.8 hours for the partition, and the partition's ECO is due in every run (shift hold -20.4 ps after the detailed route in r04).
 - The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (93 s in r04's partition sign-off and 102 s in the top's second run, beside other runs; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
 - A head report that arrives after its slot was released counts for slot n + 4 in the frozen RTL (run m01). It needs five slots in flight and is not fixed.
