@@ -231,7 +231,17 @@ signoff-top: views signoff-head
 signoff-checks: views
 	@mkdir -p build/signoff; rm -f build/signoff/own-checks.failed
 	$(MAKE) own-checks || touch build/signoff/own-checks.failed
-signoff: signoff-head signoff-top signoff-checks
+signoff-1.0: signoff-head signoff-top signoff-checks
+	@failed="$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
+	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
+
+# Release 1.1: the partition as in 1.0, the top as the ECO of its 1.0 layout
+# (eco/eco.mk), and the project's checks on the ECO's netlists.
+.PHONY: signoff-1.0 signoff-eco-checks
+signoff-eco-checks: eco-views
+	@mkdir -p build/signoff; rm -f build/signoff/own-checks-eco.failed
+	$(MAKE) eco-checks || touch build/signoff/own-checks-eco.failed
+signoff: signoff-head signoff-eco signoff-eco-checks
 	@failed="$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
@@ -277,7 +287,7 @@ clean-top:
 # Bench, mutants and coverage of both levels side by side, then the partition through
 # placement with its checks and the early runs. This is the test command of CI.
 .PHONY: ci function-top function-head coverage-top coverage-head cases picture
-ci: function-top function-head coverage-top coverage-head ci-flow early
+ci: function-top function-head coverage-top coverage-head ci-eco ci-flow early
 
 function-top:
 	signoff run signoff/pucch_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/pucch_top.function
@@ -310,3 +320,6 @@ doc/img/pucch_top_routed.png: $(TOP)/final.png
 $(IR_PICTURES): doc/img/ir/%.png: build/checks/ir_maps.ok
 	mkdir -p $(@D)
 	cp build/checks/$*.png $@
+
+# RELEASE 1.1
+include eco/eco.mk

@@ -117,3 +117,18 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The port checks of `sum_buf` act only once the block has seen its reset. The checks are simulation code, so the netlists do not change.
      - gate-level runs of the sign-off command; the RTL with random start (Verilator, `--x-initial unique`) failed the same way before the change and passes after it
+   * - R22
+     - Heads 0 and 1 send slot 0, head 2 stops inside it, and head 3 misses it and opens slots 1 to 4 with one unit each. Head 2 resumes as soon as the search of slot 0 has started, and its report of slot 0 reaches record 0, which slot 4 now owns. Slot 4 is searched and reported although no head reported it.
+     - high
+     - Release 1.1. The sequencer keeps, for every head and bank, the slots that the head holds with their numbers modulo 32, and a report counts only for the slot that the head started last with that bank while that slot waits for its search.
+     - `+test=backpressure`, phase `late_report` of the ECO's bench. It failed on the 1.0 RTL with slot 4 ended while head 3, the only head that started it, was held in its first unit
+   * - R23
+     - In R22, heads 0 and 1 hold nothing in bank 1 and start slot 5, whose record (number modulo 4) is slot 1's. Their reports count for slot 1, slot 5 is never searched and every later slot stops. After slot 0's release they can open slots 6 to 8 while slot 1 waits out `DEADLINE`, and the 3-bit count of live records wraps to 0.
+     - high
+     - Release 1.1. A head holds at most two unreleased slots in each bank, so at most 16 are unreleased at once. The held-slot lists tell all 16 apart, the count of open slots is 8 bits wide, and slots are searched in order however many are open.
+     - `+test=outage`, phase `six_slots` of the ECO's bench. It failed on the 1.0 RTL with slot 1 not searched while slots 1 to 8 were open
+   * - R24
+     - Head 3 misses slots 0 and 1, receives slot 2 complete, cuts slot 3 short and starts slot 4 before slot 0 is released. The release of bank 0 frees head 3's slot 2 and moves its ring base to slot 4, whose writes then overwrite slot 2's symbols. No search reads them, since a slot that a stray release can free started before detection of the released slot ended and is unconfigured, but the head takes data that its ring must hold back.
+     - high
+     - Release 1.1. Each head's `seq_cmd_valid` is driven on its own, and a slot is released only at the heads that hold it, or at once at a head that starts it after its release. The partition and its ports are unchanged. We chose this over holding a slot's opening because a head starts a slot on its own stream and the top cannot hold that start, and because a release per head fixes the ring at its cause without throttling slots.
+     - `+test=outage`, phase `held_release` of the ECO's bench. It failed on the 1.0 RTL with head 3 taking 168 elements of slot 4 while its slot 2 held their positions (at most 72)

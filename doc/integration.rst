@@ -1,7 +1,7 @@
 Whistler-PUCCH integration notes
 ================================
 
-Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. The strip is not signed off (see Sign-off status). Each figure below names its run in `runs/`.
+Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. Release 1.0 is signed off, and release 1.1 changes only the top's logic (see Release 1.1 and Sign-off status). Each figure below names its run in `runs/`.
 
 Outline
 -------
@@ -410,6 +410,17 @@ Points to note in these views:
    * - SDC
      - each SDC on the hand-off netlist and SPEF at SS and FF in sta
      - all four repeat the setup and hold WNS, TNS and endpoint count of the level's own SDC exactly
+
+Release 1.1
+-----------
+
+Release 1.1 corrects the sequencer at the top (interface note, Slot numbers and Correlation buffer; design review, R22 to R24). The chip sees the same strip with the same outline, pins, bumps, partitions and clock tree, and the same behaviour at every port while no head misses a slot. What changes for the chip team:
+
+- The partition `pucch_head` is the 1.0 layout, and its views are unchanged (SHA-256 in run record e03 and in the release run's record).
+- The top's netlist, SPEF, GDS and timing models are those of the ECO in `build/pucch_top_eco`, and `make eco-views` writes them in `build/pucch_top_eco/views`. The LEF keeps the pins of 1.0.
+- The top's four scan chains take the new flops: 798, 798, 797 and 797 flops after the netlist patch (762, 761, 762 and 762 in 1.0). The partition chains are unchanged, so a full shift still takes 1,150 cycles.
+- The top's GDS defines each standard cell once. In 1.0 it held every cell that both levels use twice.
+- Release notes of 1.1: slots that a head missed no longer confuse the sequencer. Up to 16 slots can be open at once, each is searched in order with its own reports, a late report is ignored, and a release reaches only the heads that hold the slot. A search command leaves one cycle later than in 1.0, which adds one cycle per block to a slot's search (62,312 against 62,304 cycles of `slot_cycles` in the bench).
 
 Sign-off status
 ---------------

@@ -144,7 +144,11 @@ The sequencer numbers slots from 0 at core reset, in the order in which their fi
 
 The choice is unambiguous while every head starts each slot within `SLOT_SKEW` cycles of the first head to start it, and `SLOT_SKEW` is shorter than the slot period less that skew. At 30 kHz subcarrier spacing the slot period is 500,000 cycles, and the reset value of 250,000 allows a skew of up to 250,000 cycles (250 us). The host must keep the register inside these bounds. A head that lags by more than `SLOT_SKEW` takes the next number, and its results then join the wrong slot.
 
-A head reports each slot before it starts the next one, so the sequencer counts a report from a head towards the slot that the head last started with that bank. The sequencer keeps a record of each slot from its start until its search starts, for up to four slots (n to n + 3). The heads never start slot n + 4 before slot n has been released (see Correlation buffer), so four records are enough, and a start beyond them is outside this interface.
+A head reports each slot before it starts the next one, so the sequencer counts a report from a head towards the slot that the head last started with that bank, and only while that slot waits for its search. A report that arrives once the search of its slot has started is ignored.
+
+A head holds at most two unreleased slots in each bank (see Correlation buffer), and a slot stays unreleased at every head that started it until its search has ended. Every slot between the oldest unreleased one and the newest is therefore held by some head, and at most 16 slots are unreleased at once. At the planned rate there are two: the slot being searched and the one being received. A head that missed slot n holds nothing of it, so it can start slots n + 2 and n + 4 in that bank, and slots n + 1 and n + 3 or later ones in the other, before slot n is released. Cut short by ``ingN_first``, such slots can bring the count to 16 within one `DEADLINE`.
+
+The sequencer keeps, for every head and bank, the slots that the head holds, older one first, each with its number modulo 32 and its report. Every slot is searched in slot order, whatever the number of open slots. A slot is released at each head that holds it, and only there: after the search of its last block, or at once if it is not searched. A head that starts a slot after the slot's release receives its release at once and discards the slot. Search commands reach all four heads in the same cycle, and a release waits for a cycle without one.
 
 A head therefore needs no slot count of its own. After an ingress reset, an outage that loses whole slots or a slot cut short, the head discards elements up to the next `ingN_first` and takes that slot's number as above, whether it is the first head to start the slot or the last. The slots it missed are searched without it, as for a late head.
 
@@ -510,7 +514,13 @@ Order where requests meet
    * - search of slot n + 2 and detection of slot n on one sum buffer
      - the search waits for detection to finish
    * - late head
-     - Left out of the sum. A report that arrives once the search of its slot has started is ignored. The slot is released with the others, and the head discards the rest of it.
+     - Left out of the sum. A report that arrives once the search of its slot has started is ignored, whatever other slots are open. The slot is released at that head with the others, or at once if the head starts it after the release, and the head discards the rest of it.
+   * - slots n + 4 and later start before slot n is searched
+     - Each is numbered and recorded, its reports count only for it, and it is searched after slot n + 3. Up to 16 slots can be unreleased at once.
+   * - release of slot n and a head that did not start slot n
+     - The head receives no command, and its slots keep their ring positions.
+   * - release and search command in one cycle
+     - The search command goes first, to all heads, and the release follows in the next cycle without one.
    * - JTAG start of BIST while any engine runs
      - dropped
 
@@ -579,7 +589,7 @@ Every functional partition port is registered inside the partition next to its p
    * - `seq_cmd_valid`, `seq_cmd_op`, `seq_cmd_bank`, `seq_cmd_blk`
      - in
      - 1, 1, 1, 3
-     - search command: op 0 searches block `seq_cmd_blk` of the slot held in bank `seq_cmd_bank`, op 1 releases that slot's ring positions
+     - search command: op 0 searches block `seq_cmd_blk` of the slot held in bank `seq_cmd_bank`, op 1 releases the positions of the older unreleased slot of that bank. The top drives each head's `seq_cmd_valid` on its own: a search command reaches all four heads in the same cycle, a release only the heads that hold the slot.
    * - `seq_slot`, `seq_slot_open`
      - in
      - 3, 1
@@ -612,6 +622,6 @@ Every functional partition port is registered inside the partition next to its p
 Correlation buffer
 ~~~~~~~~~~~~~~~~~~
 
-The head keeps 16 ring positions of symbols. Symbol s of the head's slot k is written to position (14k + s) mod 16. A position is held from its write until the sequencer releases the slot that wrote it (`seq_cmd_op` = 1, after the search of its last block, or at once for a slot that is not searched). Each position records which slot holds it, so a write waits for any position held by another unreleased slot, including slot k - 2 of the same bank when slot k - 1 was cut short. A release of bank p frees the positions of the oldest unreleased slot of parity p, and stops the slot being received only when that is the slot released. A slot does not start while its bank already holds two unreleased slots, or one that is not the slot two before it (a head that missed slots waits for that release). Slots cut short by `ingN_first` at other heads can bring a head to this point while the older slot is still being searched. A head that missed slot n frees nothing at its release, provided it has not yet started slot n + 2. That holds at the planned rate, where slot n is released `DEADLINE` plus one search after its first report, long before slot n + 2 begins. Queued words of a released or interrupted slot are dropped without a grant.
+The head keeps 16 ring positions of symbols. Symbol s of the head's slot k is written to position (14k + s) mod 16. A position is held from its write until the sequencer releases the slot that wrote it (`seq_cmd_op` = 1, after the search of its last block, or at once for a slot that is not searched). Each position records which slot holds it, so a write waits for any position held by another unreleased slot, including slot k - 2 of the same bank when slot k - 1 was cut short. A release of bank p frees the positions of the oldest unreleased slot of parity p, and stops the slot being received only when that is the slot released. A slot does not start while its bank already holds two unreleased slots, or one that is not the slot two before it (a head that missed slots waits for that release). Slots cut short by `ingN_first` at other heads can bring a head to this point while the older slot is still being searched. A release reaches a head only for a slot that the head holds, and always for its oldest unreleased slot of that bank, so a head that missed slot n keeps the positions of its slots n + 2 and n + 4. Queued words of a released or interrupted slot are dropped without a grant.
 
 A search command for block b of bank p runs the lanes over the symbols of the head's completed slot of parity p, and produces 84 results on `nrg_*`. The sequencer sends the next command after the previous block's last result has reached the top, and it reaches the heads 6 cycles after head 0's `nrg_last`.

@@ -1,0 +1,162 @@
+.PHONY: ci-eco eco-src eco-synth eco-netlist eco-route eco-repair eco-final eco-gds eco-views eco-checks eco signoff-eco function-eco coverage-eco clean-eco
+
+# RELEASE 1.1 ECO
+# The fix is laid out on the routed 1.0 top, which the unchanged flow builds in
+# build/pucch_top. The patched sources live in build/eco/src and the ECO's
+# stages write build/pucch_top_eco.
+ECO       := build/pucch_top_eco
+ECO_TREE  := build/eco
+ECO_SRC   := $(ECO_TREE)/src
+ECO_START := $(TOP)/routed.odb
+ECO_HEAD  := build/pucch_head
+ECO_ENV    = $(TOP_ENV) OUT=$(ECO)
+ECO_EARLY_ENV = $(TOP_EARLY_ENV) OUT=$(ECO)
+# The router sweeps the whole die in its first two iterations (10 to 15 minutes
+# each on 8 threads) and works only around markers after that. The changed nets
+# settle in the first sweep, and the markers that stay are on untouched nets.
+ECO_DROUTE_ITER ?= 8
+ECO_ROUTE_ADJUST ?=
+
+ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*')
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL     := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+# PATCHED SOURCES
+# A fresh copy of the repository's sources with every patch applied, whenever a
+# source or a patch changes in content.
+eco-src: $(ECO_TREE)/src.ok
+$(ECO_TREE)/src.sha: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
+	@$(STAMP)
+$(ECO_TREE)/src.ok: $(ECO_TREE)/src.sha
+	rm -rf $(ECO_SRC) $@
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(abspath $(ECO_PATCHES)); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $$patch || exit 1; \
+	done
+	touch $@
+$(ECO_RTL): $(ECO_TREE)/src.ok ;
+
+# SYNTHESIS
+# The patched RTL with the settings of the 1.0 top's synthesis.
+eco-synth: $(ECO)/synth.v
+$(ECO)/synth.sha: $(ECO_RTL) flow/synth.tcl flow/cell_report.py FORCE
+	@$(STAMP) $(call values,$(SYNTH_SETTINGS) TOP_SYNTH_OPTIONS)
+$(ECO)/synth.v: $(ECO)/synth.sha
+	@mkdir -p $(@D)/logs
+	TOP=pucch_top OUT=$(@D) BLOCKS=pucch_head RTL_FILES="$(ECO_RTL)" SYNTH_OPTIONS="$(TOP_SYNTH_OPTIONS)" \
+	  yosys -q -c flow/synth.tcl -l $(@D)/logs/synth.log
+	python3 flow/cell_report.py $(@D) pucch_top
+
+# NETLIST PATCH
+# The changed logic from the new synthesis, copied into the 1.0 database without
+# its fill, with the lists of added and removed cells and of changed nets.
+eco-netlist: $(ECO)/netlist.odb
+$(ECO)/netlist.sha: $(ECO_START) $(ECO)/synth.v $(wildcard eco/netlist_eco.*) flow/platform.tcl FORCE
+	@$(STAMP) $(call values,$(OR_SETTINGS) DONT_USE)
+$(ECO)/netlist.odb: $(ECO)/netlist.sha
+	@mkdir -p $(@D)/logs
+	$(ECO_EARLY_ENV) ECO_START=$(ECO_START) ECO_SYNTH=$(ECO)/synth.v $(OPENROAD) eco/netlist_eco.tcl 2>&1 | tee $(@D)/logs/netlist.log
+$(ECO)/added.txt $(ECO)/removed.txt $(ECO)/nets.txt: $(ECO)/netlist.odb ;
+
+# ROUTE, REPAIR, ROUTE AGAIN
+# The changed nets are routed on the 1.0 wires, the repair mends what the change
+# broke on that route's extraction, and its nets are routed the same way. These
+# stages time the partitions on their views from before the partition's ECO, as
+# the 1.0 top's route does, so they run beside the partition's layout.
+eco-route: $(ECO)/routed.odb
+$(ECO)/route.sha: $(ECO)/netlist.odb $(ECO)/nets.txt eco/route_eco.tcl flow/platform.tcl FORCE
+	@$(STAMP) $(call values,ECO_ROUTE_ADJUST ECO_DROUTE_ITER TOP_CLOCK_LAYERS)
+$(ECO)/routed.odb: $(ECO)/route.sha
+	$(ECO_EARLY_ENV) ECO_STAGE=route ECO_IN=$(ECO)/netlist.odb ECO_NETS=$(ECO)/nets.txt ECO_OUT=$@ \
+	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/route.log
+
+eco-repair: $(ECO)/rerouted.odb
+$(ECO)/repair.sha: $(ECO)/routed.odb $(ECO)/added.txt eco/repair_eco.tcl flow/platform.tcl constraints/pucch_top.sdc \
+  $(HEAD_PRE)/pucch_head_ss.lib $(HEAD_PRE)/pucch_head_ff.lib FORCE
+	@$(STAMP) $(call values,HOLD_MARGIN MAX_WIRE_LENGTH DONT_USE TOP_DISPLACEMENT)
+$(ECO)/repaired.odb: $(ECO)/repair.sha
+	$(ECO_EARLY_ENV) ECO_STAGE=repair ECO_IN=$(ECO)/routed.odb ECO_ADDED=$(ECO)/added.txt ECO_OUT=$@ \
+	  $(OPENROAD) eco/repair_eco.tcl 2>&1 | tee $(@D)/logs/repair.log
+$(ECO)/repair_nets.txt $(ECO)/repair_added.txt: $(ECO)/repaired.odb ;
+
+$(ECO)/rerouted.odb: $(ECO)/repaired.odb $(ECO)/repair_nets.txt eco/route_eco.tcl
+	$(ECO_EARLY_ENV) ECO_STAGE=repair_route ECO_IN=$(ECO)/repaired.odb ECO_NETS=$(ECO)/repair_nets.txt ECO_OUT=$@ \
+	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/repair_route.log
+
+# FINAL VIEWS
+# The same repair, timed on the partition's final views, which differ from the
+# early ones by the partition's own ECO. In 1.0 the top needed no edit at this
+# point, and then the route copies the database.
+$(ECO)/retime.sha: $(ECO)/rerouted.odb $(ECO)/repair_added.txt eco/repair_eco.tcl \
+  $(HEAD)/pucch_head.lef $(HEAD)/pucch_head_ss.lib $(HEAD)/pucch_head_ff.lib FORCE
+	@$(STAMP) $(call values,HOLD_MARGIN MAX_WIRE_LENGTH DONT_USE TOP_DISPLACEMENT)
+$(ECO)/retimed.odb: $(ECO)/retime.sha
+	cmp $(HEAD_PRE)/pucch_head.lef $(HEAD)/pucch_head.lef
+	$(ECO_ENV) ECO_STAGE=retime ECO_IN=$(ECO)/rerouted.odb ECO_ADDED="$(ECO)/added.txt $(ECO)/repair_added.txt" ECO_OUT=$@ \
+	  $(OPENROAD) eco/repair_eco.tcl 2>&1 | tee $(@D)/logs/retime.log
+$(ECO)/retime_nets.txt: $(ECO)/retimed.odb ;
+
+$(ECO)/eco.odb: $(ECO)/retimed.odb $(ECO)/retime_nets.txt eco/route_eco.tcl
+	$(ECO_ENV) ECO_STAGE=retime_route ECO_IN=$(ECO)/retimed.odb ECO_NETS=$(ECO)/retime_nets.txt ECO_OUT=$@ \
+	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/retime_route.log
+
+# FILL, DATABASE AND STREAM
+# The flow's own finish on the ECO's database. The stream reads the partition's
+# GDS after the kit's, and keeps each cell from the first file that holds it.
+eco-final: $(ECO)/final.odb
+$(ECO)/final.sha: $(ECO)/eco.odb flow/finish.tcl FORCE
+	@$(STAMP) $(call values,$(FINISH_SETTINGS))
+$(ECO)/final.odb: $(ECO)/final.sha eco/scan_report.tcl
+	$(ECO_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/logs/final.log
+	$(ECO_ENV) ECO_IN=$@ $(OPENROAD) eco/scan_report.tcl 2>&1 | tee $(@D)/logs/scan_report.log
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final_pg.v $(ECO)/final.spef: $(ECO)/final.odb ;
+
+eco-gds: $(ECO)/final.gds
+$(ECO)/final.gds: $(ECO)/final.odb eco/gds_eco.py eco/check_gds_cells.py flow/gds.py $(ECO_HEAD)/final.gds
+	$(PYTHON) eco/gds_eco.py --def $(ECO)/final.def --tech $(KLAYOUT_TECH) --top pucch_top \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(ECO_HEAD)/pucch_head.lef --gds $(GDS_FILES) $(ECO_HEAD)/final.gds \
+	  --empty fakeram_256x64 --out $@ 2>&1 | tee $(@D)/logs/gds.log
+	$(PYTHON) eco/check_gds_cells.py --gds $@ --top pucch_top --library $(GDS_FILES) $(ECO_HEAD)/final.gds \
+	  2>&1 | tee $(@D)/logs/check_gds_cells.log
+
+$(ECO)/pucch_top.lef: $(ECO)/final.odb flow/abstract.tcl
+	$(ECO_ENV) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/logs/abstract.log
+
+eco: $(ECO)/final.gds $(ECO)/pucch_top.lef
+
+# VIEWS
+# The hand-off views of release 1.1 as views.mk makes them, with the ECO's
+# database as the top, in a folder of their own.
+ECO_VIEWS := $(ECO)/views
+eco-views: $(ECO)/final.gds $(ECO)/pucch_top.lef
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) VIEW_TOP=$(ECO) VIEWS=$(ECO_VIEWS) VIEW_CHECKS=$(ECO)/checks/views check-views
+
+# OWN CHECKS
+# The project's checks on the ECO's databases and netlists, reports in
+# build/checks_eco.
+ECO_CHECKS := build/checks_eco
+eco-checks: $(ECO)/final.gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) TOP_BUILD=$(ECO) TOP_ODB=$(ECO)/final.odb BIST_TOP=$(ECO)/final.v \
+	  CHECKS=$(ECO_CHECKS) CHECKS_OUT=$(ECO_CHECKS) own-checks
+
+# SIGN-OFF
+# After the partition's, since the check levels reads its verdict.
+signoff-eco: eco-views signoff-head
+	@mkdir -p build/signoff; rm -f build/signoff/pucch_top_eco.failed
+	signoff run signoff/pucch_top_eco.toml --out build/signoff/pucch_top_eco -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) \
+	  || touch build/signoff/pucch_top_eco.failed
+
+# CI runs the configuration's lock, design and bench checks; mutants and
+# coverage come with its full sign-off.
+ci-eco: eco-src
+	signoff run signoff/pucch_top_eco.toml --only lock,design,bench -j 4 --out build/signoff/pucch_top_eco.ci
+
+function-eco: eco-src
+	signoff run signoff/pucch_top_eco.toml --only lock,design,bench,mutants -j 6 --out build/signoff/pucch_top_eco.function
+
+coverage-eco: eco-src
+	signoff run signoff/pucch_top_eco.toml --only lock,design,coverage -j 2 --out build/signoff/pucch_top_eco.coverage
+
+clean-eco:
+	rm -rf $(ECO) $(ECO_TREE)

@@ -8,6 +8,17 @@ The design is a strip in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): four identical ha
 
 The routed top `pucch_top` of run r04: four copies of `pucch_head` placed R0 from its abstract, the top region with its three SRAMs between the second and third, the south channel with the east-west buses and their registers, the ingress pins and their buffers along the north margin, command and report at the east end and test at the west. The routed partition is drawn further down.
 
+## Release 1.1 (in work)
+
+Release 1.1 mends a functional fault of the top's sequencer that release 1.0 left open. A head that misses slots can start slots of a bank whose older slots still wait for their search, so more than four slots can be open at once (up to 16). The 1.0 sequencer kept one record per slot number modulo 4 and sent every release to all four heads. A late report could then count for slot n + 4, a slot opened while four others waited shared the record of the slot four before it and stopped every later slot, and a release freed ring positions of a head that had missed the released slot (design review, R22 to R24). The corrected rules are in the interface note (Slot numbers, Order where requests meet, Correlation buffer).
+
+- The fix is in the top alone: the sequencer keeps, for every head and bank, the slots that the head holds, and each head's `seq_cmd_valid` has its own register, so that a release reaches only the heads that hold the slot. The partition, its ports and its layout are those of 1.0. Nothing throttles slots (`slot_cycles` 62,312).
+- As the specification's ECO rule asks, `rtl/`, `tb/`, the flow and both 1.0 sign-off configurations are unchanged. The RTL and bench changes are the patches `eco/rtl.patch` and `eco/bench.patch`, which make applies to a copy in `build/eco/src`.
+- The bench runs `backpressure` and `outage` carry the three cases as new phases. With the 1.0 RTL they fail, and with the patch all 12 runs pass (run record `runs/e03_slot_tracking.rst`).
+- The top is an ECO of its 1.0 routed database (`eco/eco.mk`): synthesis of the patched RTL, the changed registers' cones copied in and dead gates removed, new cells placed with every start cell locked, only changed nets routed, repair of what the change broke, fill and a stream that writes each cell once. Its sign-off configuration is `signoff/pucch_top_eco.toml`, with the same limits and a `[frozen]` table whose start is the 1.0 top's routed database.
+
+Release 1.1 is not signed off yet: see Open below.
+
 ## Release 1.0
 
 Release 1.0 is commit f142333. Run r05 built it from a clean checkout with one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=8 SIGNOFF_FLAGS=--release signoff`, started at 10:03 with `build/` linked to an empty folder and ended at 15:46: **SIGNOFF PASS** at both levels with the release bars, and every project check passed. Run record `runs/r05_release.rst`.
@@ -24,15 +35,28 @@ The design and every input of the flow are those of commit 5e7df85, which run r0
 | throughput, `slot_cycles` | at most 71,400 | 62,304 | r04, 5e7df85 |
 | mutants caught | 26 of 30 and 14 of 20 | partition 28 and 19; top 26 and 18 | r04, 5e7df85 |
 | line and branch coverage | 90% | partition 100% and 100%; top 99.79% and 99.66% | r04, 5e7df85 |
+| memory BIST through the TAP, routed netlists | all 19 macros, 10 runs reading the expected MBIST_STATUS | 10 of 10 pass; the run against a wrong status fails as it must | r05, f142333 |
 | partition size | 43,400 instances (first estimate 23,000) | 42,887 cells after synthesis at `LANES` = 5 | r04, 5e7df85 |
+| core clock `clk`, setup at SS, hold at FF | 1.0 ns, 0 ps | partition +3.4 ps and +6.0 ps; top +23.1 ps and +4.3 ps | r05, f142333 |
+| ingress clocks (491.52 MHz), setup at SS, hold at FF | 2.0345 ns, 0 ps | partition +607.7 ps and +11.0 ps; top +605.7 ps and +38.0 ps | r05, f142333 |
+| scan shift (100 MHz), setup at SS, hold at FF | 10 ns, 0 ps | partition +4.064 ns and +2.3 ps; top +842.0 ps and +4.3 ps | r05, f142333 |
+| clock uncertainty, setup and hold | `clk` and `tck` 30 and 10 ps, ingress 60 and 10 ps | applied at both levels (sign-off items `uncertainty/func` and `uncertainty/shift` hold at 3 corners) | r05, f142333 |
 | partition setup and hold | 0 ps | setup +3.4 ps (`cfg_data[20]` input budget), hold +2.3 ps (shift FF) | r04, 5e7df85 |
 | top setup and hold | 0 ps | setup +23.1 ps (report path at the east end), hold +4.3 ps (report queue SRAM, FF) | r04, 5e7df85 |
 | port registers against the mean clock arrival | at most 50 ps | 19.2 ps at SS, 0 of 135 over | r04, 5e7df85 |
+| ingress ports, setup at SS, hold at FF | 0 to 0.9 ns at the pin, in and out | inputs +605.7 ps and +38.0 ps; `ingN_ready` +654.4 ps and +194.6 ps | r05, f142333 |
+| command ports, setup at SS, hold at FF | 0 to 0.55 ns, in and out | inputs +129.8 ps and +5.4 ps; `cmd_ready` +190.6 ps and +99.7 ps | r05, f142333 |
+| report ports, setup at SS, hold at FF | 0 to 0.55 ns, in and out | `rpt_ready` +38.3 ps and +6.0 ps; outputs +214.0 ps and +59.9 ps | r05, f142333 |
 | power | | partition 28.04 mW; strip 128.3 mW (estimates: the SRAM has only a typical view) | r04, 5e7df85 |
 | static IR drop, sign-off | partition 0.6%, top 1.8% | partition 0.212% (1.48 mV); top 1.019% (VSS, 7.14 mV at `u_head1`) | r04, 5e7df85 |
 | static IR drop, four placements (own check) | 2.4% at the workload (3% at 1.25 times), partition share 0.6% | worst `u_head3` VDD 1.618% at (108.0, 20.0) um of the partition, 2.023% at 1.25 times; partition share 0.563% | r04, 5e7df85 |
+| static IR drop at 1.25 times the workload | 3% per rail | four placements: worst `u_head3` VDD 2.023%, VSS 1.443% (`u_head2`); sign-off levels not measured | r05, f142333 |
 | routing markers | none | 0 at both levels | r04, 5e7df85 |
+| layers | partition signals to M6, supply to M7; top signals to M7, supply to M9 | partition signals M2 to M6, grid M1 to M7 with its pins on M7; top signals M2 to M7 (4.9 um on M7), grid M1 to M9; 0 nets above | r05, f142333 |
 | outline | 700 x 137.3 to 142.8 um, at most 98,000 um2 | 700 x 139.86 um, 97,902 um2 | r04, 5e7df85 |
+| partition start utilization | 54% of the core, synthesized cells and macros | 53.5% (8,914 um2 in a 16,669 um2 core); 57.8% at floorplan once the flops are scan flops; 62.6% routed | r05, f142333 |
+| channels | at most 12 um between partitions, 8 um ends, 12 um south, 6.21 um north | 9.456 um between partitions, ends 8.064 and 8.272 um, south 12.15 um, north 6.21 um (18 free rows) | r05, f142333 |
+| Vt mix of the standard cells | SLVT at most 35% | partition LVT 27.0%, RVT 67.0%, SLVT 6.0%; top 27.9%, 60.6%, 11.5% | r05, f142333 |
 | shift hold buffers, partition | well under 1,000 | 504 (430 at the tree, 55 at global route, 19 in the ECO; first pass trial 8,957) | r04, 5e7df85 |
 
 Summed drop of each placement (own check `make ir-maps` on r04's databases, the plan's 160 mW at 0.70 V; worst point in the partition's coordinates, um; pictures in `doc/img/ir/`):
@@ -67,9 +91,10 @@ top       hold  shift TT +0.0179 ns  u_mbist.mismatch[67]_reg -> u_mbist.mismatc
 
 - The ECO stage costs one full detailed route when it edits anything, about 1.5 to 1.8 hours for the partition, and the partition's ECO is due in every run (shift hold -20.4 ps after the detailed route in r04).
 - The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (93 s in r04's partition sign-off and 102 s in the top's second run, beside other runs; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
-- A head report that arrives after its slot was released counts for slot n + 4 in the frozen RTL (run m01). It needs five slots in flight and is not fixed.
+- Release 1.0's sequencer faults R22 to R24 (a late report counting for slot n + 4, more than four open slots, a release reaching a head that missed the slot) stay in 1.0 and are fixed by release 1.1, which is not signed off yet. Still to do for 1.1: the ECO's repair, fill and stream in `make`, its `[frozen]` exceptions, one full build signed off with `--record` and its rows in `runs/signoff.csv`, and the release run of one `make signoff` from a clean checkout.
+- The top's GDS of 1.0 holds every standard cell that both levels use twice, with identical shapes (run v01). The 1.1 stream (`eco/gds_eco.py`) writes each cell once, and `eco/check_gds_cells.py` fails on the 1.0 GDS and passes on the re-streamed 1.0 layout.
+- Mutant survivor 90 of the 1.1 top is in the new code and cannot change an output: a k-induction proof of the sequencer against it passed (run e03). It was run in a scratch folder and is not in the repository.
 - Mutant survivors: 101 in `head_frame` (not reached by any run) and, at the top, 102 and 104, argued unable to change an output (run m01).
-- The top's GDS holds every standard cell that both levels use twice, with identical shapes (run v01).
 - The top's global route left -39 ps of setup on a report path at the east end in r04 (-1 ps in r03), which the detailed route recovered (+23.1 ps in sign-off); the margin there is thin before detailed routing.
 
 ![routed partition](doc/img/pucch_head_routed.png)
@@ -86,12 +111,15 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, mutants and coverage on both levels, the partition through placement with its floorplan and constraint checks, and `signoff --early` on both levels |
+| `make ci` | the test command (`.ci/run` calls it): bench, mutants and coverage on both 1.0 levels, the lock, design and bench checks of the 1.1 top's configuration on the patched copy, the partition through placement with its floorplan and constraint checks, and `signoff --early` on both levels |
 | `make place-head`, `make place-top` | each level through placement into `build/` |
 | `make route-head`, `make route-top` | each level through clock tree, routing, the ECO of the last violations, fill and GDS, with its views and picture |
 | `make views` | the hand-off views of both levels in `build/views`, each read back and checked (`make check-views`) |
 | `make own-checks` | the project's checks on the routed databases: floorplan, flat timing, IR maps, scan shift, four-state simulation and memory BIST |
-| `make -j 3 signoff` | every level from RTL to GDS, then the sign-off command on both and the project's checks (outside CI); with `-j 3` the partition's sign-off runs beside the top's layout, the top's sign-off waits for the partition's verdict, and the project's checks run beside both; `SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars |
+| `make -j 3 signoff` | release 1.1: every level from RTL to GDS, the top's ECO on its 1.0 layout, the sign-off command on the partition and on the ECO's configuration, and the project's checks on the ECO's netlists (outside CI); the top's sign-off waits for the partition's verdict; `SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars |
+| `make -j 3 signoff-1.0` | release 1.0 as it was signed off: both levels, the sign-off command on `pucch_head` and `pucch_top`, and the project's checks on the 1.0 databases |
+| `make eco`, `make eco-views` | the top's ECO into `build/pucch_top_eco`, and its hand-off views |
+| `make function-eco`, `make coverage-eco` | bench and mutants, and coverage, of the 1.1 top's configuration |
 | `make cases` | regenerates `tests/cases` from the model |
 | `signoff run signoff/pucch_top.toml` | the sign-off of the top (`signoff/pucch_head.toml` for the partition) |
 
