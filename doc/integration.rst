@@ -1,7 +1,7 @@
 Whistler-PUCCH integration notes
 ================================
 
-Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. Release 1.0 is signed off, and release 1.1 changes only the top's logic (see Release 1.1 and Sign-off status). Each figure below names its run in `runs/`.
+Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. Release 1.0 is signed off, and release 1.1, in work, changes only the top's logic (see Release 1.1 and Sign-off status). Each figure below names its run in `runs/`.
 
 Outline
 -------
@@ -411,10 +411,10 @@ Points to note in these views:
      - each SDC on the hand-off netlist and SPEF at SS and FF in sta
      - all four repeat the setup and hold WNS, TNS and endpoint count of the level's own SDC exactly
 
-Release 1.1
------------
+Release 1.1 (in work)
+---------------------
 
-Release 1.1 corrects the sequencer at the top (interface note, Slot numbers and Correlation buffer; design review, R22 to R24). The chip sees the same strip with the same outline, pins, bumps, partitions and clock tree, and the same behaviour at every port while no head misses a slot. What changes for the chip team:
+Release 1.1 corrects the sequencer at the top (interface note, Slot numbers and Correlation buffer; design review, R22 to R24). The chip sees the same strip with the same outline, pins, bumps, partitions and clock tree, and the same behaviour at every port while no head misses a slot. Its layout is not finished (runs e03 and e04), and every view below is still release 1.0's. What will change for the chip team:
 
 - The partition `pucch_head` is the 1.0 layout, and its views are unchanged (SHA-256 in run record e03 and in the release run's record).
 - The top's netlist, SPEF, GDS and timing models are those of the ECO in `build/pucch_top_eco`, and `make eco-views` writes them in `build/pucch_top_eco/views`. The LEF keeps the pins of 1.0.

@@ -58,3 +58,8 @@ r04,5e7df85,both,checks,,,,,,,,make own-checks on r04's databases: floorplan bot
 c09,fb0c19c,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 33 min beside the release run r05
 r05,f142333,pucch_head,signoff,0.003441,,0.002293,,0,10435.5,108489,release 1.0: clean checkout make -j 3 signoff with SIGNOFF_FLAGS=--release; SIGNOFF PASS (29 checks); figures and routed netlists equal to r04
 r05,f142333,pucch_top,signoff,0.023121,,0.004274,,0,97902.0,122944,release 1.0: SIGNOFF PASS with the release bars after the partition's verdict (30 checks incl. levels and record); strip 128.3 mW; own checks all pass
+e03,63eac22,pucch_top_eco,bench,,,,,,,,patched copy: design 14/14 and bench 20/20 (12 runs) with bench_slot_cycles 62312; 1.0 RTL with the bench patch fails backpressure/late_report and outage/six_slots (held_release fails alone); mutants 26/30 and 17/20 (survivor 90 proved equivalent in scratch)
+e03,63eac22,pucch_top_eco,netlist,,,,,,,,netlist patch on the 1.0 top's routed database: 186 flops added and 43 removed; 2071 cells added and 925 removed; 2552 nets with new pins; chains 798 798 797 797; own check 0 problems
+c11,63eac22,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 31 min beside the ECO route (ci-eco: lock not applicable; design 14/14; bench 20/20)
+e04,63eac22,pucch_top_eco,route,,,,,821,,,ECO route of 2552 changed nets on the spread patch: 8 iterations in 42 min; 821 markers (561 shorts) mostly in the south channel; 448 on routed nets; stage failed
+e04,63eac22,pucch_top_eco,route,,,,,,,,second try with a placement blockage over the south channel below the top region: global route still in its maze stage after 19 min; stopped; blockage taken out
