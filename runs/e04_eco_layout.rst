@@ -80,7 +80,7 @@ The cause is the size of the patch against the room near its nets: 2,071 cells (
 
 - Read the global router's congestion map of the first try, and give the patch a region of its own in the top region, for example by a fence over the rows above the SRAMs' pins with room for the cells and the repair, instead of the placer's density alone.
 - Count how much of the patch is the held-slot lists (16 entries of 9 bits with their compare and shift logic) and whether synthesis can share more of it, since every gate of the patch needs a route through the same area.
-- Let the detailed router run its full schedule on the changed nets instead of 8 iterations, once the global route has no overflow.
+- More iterations alone do not help: a detailed route continued from the kept database of the first try (12 threads) ended its next two iterations at 821 markers each, and was stopped. The markers must go by a placement that leaves the channel its tracks.
 
 Time
 ----

@@ -63,3 +63,4 @@ e03,63eac22,pucch_top_eco,netlist,,,,,,,,netlist patch on the 1.0 top's routed d
 c11,63eac22,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 31 min beside the ECO route (ci-eco: lock not applicable; design 14/14; bench 20/20)
 e04,63eac22,pucch_top_eco,route,,,,,821,,,ECO route of 2552 changed nets on the spread patch: 8 iterations in 42 min; 821 markers (561 shorts) mostly in the south channel; 448 on routed nets; stage failed
 e04,63eac22,pucch_top_eco,route,,,,,,,,second try with a placement blockage over the south channel below the top region: global route still in its maze stage after 19 min; stopped; blockage taken out
+e04,6d885bf,pucch_top_eco,route,,,,,821,,,detailed route continued from the first try's database for two more iterations: 821 and 821 markers; not converging; stopped
