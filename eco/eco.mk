@@ -1,4 +1,4 @@
-.PHONY: ci-eco eco-src eco-synth eco-netlist eco-route eco-repair eco-final eco-gds eco-views eco-checks eco signoff-eco function-eco coverage-eco clean-eco
+.PHONY: ci-eco eco-src eco-synth eco-netlist eco-except eco-route eco-repair eco-final eco-gds eco-views eco-checks eco signoff-eco function-eco coverage-eco clean-eco
 
 # RELEASE 1.1 ECO
 # The fix is laid out on the routed 1.0 top, which the unchanged flow builds in
@@ -12,10 +12,14 @@ ECO_HEAD  := build/pucch_head
 ECO_ENV    = $(TOP_ENV) OUT=$(ECO)
 ECO_EARLY_ENV = $(TOP_EARLY_ENV) OUT=$(ECO)
 # The router sweeps the whole die in its first two iterations (10 to 15 minutes
-# each on 8 threads) and works only around markers after that. The changed nets
-# settle in the first sweep, and the markers that stay are on untouched nets.
-ECO_DROUTE_ITER ?= 8
+# each on 8 threads) and works only around markers after that. It stops early
+# once no marker is left.
+ECO_DROUTE_ITER ?= 16
 ECO_ROUTE_ADJUST ?=
+# The new cells' fence starts this far (um) above the top region's south edge,
+# and the global placer spreads them to this density.
+ECO_FENCE_SOUTH ?= 1.85
+ECO_DENSITY ?= 0.6
 
 ECO_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*')
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -53,10 +57,11 @@ $(ECO)/synth.v: $(ECO)/synth.sha
 # its fill, with the lists of added and removed cells and of changed nets.
 eco-netlist: $(ECO)/netlist.odb
 $(ECO)/netlist.sha: $(ECO_START) $(ECO)/synth.v $(wildcard eco/netlist_eco.*) flow/platform.tcl FORCE
-	@$(STAMP) $(call values,$(OR_SETTINGS) DONT_USE)
+	@$(STAMP) $(call values,$(OR_SETTINGS) DONT_USE TOP_REGION ECO_FENCE_SOUTH ECO_DENSITY)
 $(ECO)/netlist.odb: $(ECO)/netlist.sha
 	@mkdir -p $(@D)/logs
-	$(ECO_EARLY_ENV) ECO_START=$(ECO_START) ECO_SYNTH=$(ECO)/synth.v $(OPENROAD) eco/netlist_eco.tcl 2>&1 | tee $(@D)/logs/netlist.log
+	$(ECO_EARLY_ENV) ECO_START=$(ECO_START) ECO_SYNTH=$(ECO)/synth.v ECO_FENCE_SOUTH=$(ECO_FENCE_SOUTH) ECO_DENSITY=$(ECO_DENSITY) \
+	  $(OPENROAD) eco/netlist_eco.tcl 2>&1 | tee $(@D)/logs/netlist.log
 $(ECO)/added.txt $(ECO)/removed.txt $(ECO)/nets.txt: $(ECO)/netlist.odb ;
 
 # ROUTE, REPAIR, ROUTE AGAIN
@@ -64,11 +69,18 @@ $(ECO)/added.txt $(ECO)/removed.txt $(ECO)/nets.txt: $(ECO)/netlist.odb ;
 # broke on that route's extraction, and its nets are routed the same way. These
 # stages time the partitions on their views from before the partition's ECO, as
 # the 1.0 top's route does, so they run beside the partition's layout.
+# Each route also lays out again the untouched nets whose M1 or M2 wiring lies
+# over the stage's new or resized cells.
+NEIGHBOUR_NETS = openroad -python -no_splash eco/neighbour_nets.py
+
 eco-route: $(ECO)/routed.odb
-$(ECO)/route.sha: $(ECO)/netlist.odb $(ECO)/nets.txt eco/route_eco.tcl flow/platform.tcl FORCE
+$(ECO)/route_neighbours.txt: $(ECO)/netlist.odb $(ECO)/added.txt $(ECO)/nets.txt eco/neighbour_nets.py
+	$(NEIGHBOUR_NETS) --db $(ECO)/netlist.odb --cells $(ECO)/added.txt --routed $(ECO)/nets.txt --out $@
+$(ECO)/route.sha: $(ECO)/netlist.odb $(ECO)/nets.txt $(ECO)/route_neighbours.txt eco/route_eco.tcl flow/platform.tcl FORCE
 	@$(STAMP) $(call values,ECO_ROUTE_ADJUST ECO_DROUTE_ITER TOP_CLOCK_LAYERS)
 $(ECO)/routed.odb: $(ECO)/route.sha
 	$(ECO_EARLY_ENV) ECO_STAGE=route ECO_IN=$(ECO)/netlist.odb ECO_NETS=$(ECO)/nets.txt ECO_OUT=$@ \
+	  ECO_NEIGHBOURS=$(ECO)/route_neighbours.txt ECO_CELLS=$(ECO)/added.txt \
 	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/route.log
 
 eco-repair: $(ECO)/rerouted.odb
@@ -78,10 +90,14 @@ $(ECO)/repair.sha: $(ECO)/routed.odb $(ECO)/added.txt eco/repair_eco.tcl flow/pl
 $(ECO)/repaired.odb: $(ECO)/repair.sha
 	$(ECO_EARLY_ENV) ECO_STAGE=repair ECO_IN=$(ECO)/routed.odb ECO_ADDED=$(ECO)/added.txt ECO_OUT=$@ \
 	  $(OPENROAD) eco/repair_eco.tcl 2>&1 | tee $(@D)/logs/repair.log
-$(ECO)/repair_nets.txt $(ECO)/repair_added.txt: $(ECO)/repaired.odb ;
+$(ECO)/repair_nets.txt $(ECO)/repair_added.txt $(ECO)/repair_resized.txt: $(ECO)/repaired.odb ;
 
-$(ECO)/rerouted.odb: $(ECO)/repaired.odb $(ECO)/repair_nets.txt eco/route_eco.tcl
+$(ECO)/repair_neighbours.txt: $(ECO)/repaired.odb $(ECO)/repair_nets.txt eco/neighbour_nets.py
+	$(NEIGHBOUR_NETS) --db $(ECO)/repaired.odb --cells $(ECO)/repair_added.txt $(ECO)/repair_resized.txt \
+	  --routed $(ECO)/repair_nets.txt --out $@
+$(ECO)/rerouted.odb: $(ECO)/repaired.odb $(ECO)/repair_nets.txt $(ECO)/repair_neighbours.txt eco/route_eco.tcl
 	$(ECO_EARLY_ENV) ECO_STAGE=repair_route ECO_IN=$(ECO)/repaired.odb ECO_NETS=$(ECO)/repair_nets.txt ECO_OUT=$@ \
+	  ECO_NEIGHBOURS=$(ECO)/repair_neighbours.txt ECO_CELLS="$(ECO)/repair_added.txt $(ECO)/repair_resized.txt" \
 	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/repair_route.log
 
 # FINAL VIEWS
@@ -95,10 +111,14 @@ $(ECO)/retimed.odb: $(ECO)/retime.sha
 	cmp $(HEAD_PRE)/pucch_head.lef $(HEAD)/pucch_head.lef
 	$(ECO_ENV) ECO_STAGE=retime ECO_IN=$(ECO)/rerouted.odb ECO_ADDED="$(ECO)/added.txt $(ECO)/repair_added.txt" ECO_OUT=$@ \
 	  $(OPENROAD) eco/repair_eco.tcl 2>&1 | tee $(@D)/logs/retime.log
-$(ECO)/retime_nets.txt: $(ECO)/retimed.odb ;
+$(ECO)/retime_nets.txt $(ECO)/retime_added.txt $(ECO)/retime_resized.txt: $(ECO)/retimed.odb ;
 
-$(ECO)/eco.odb: $(ECO)/retimed.odb $(ECO)/retime_nets.txt eco/route_eco.tcl
+$(ECO)/retime_neighbours.txt: $(ECO)/retimed.odb $(ECO)/retime_nets.txt eco/neighbour_nets.py
+	$(NEIGHBOUR_NETS) --db $(ECO)/retimed.odb --cells $(ECO)/retime_added.txt $(ECO)/retime_resized.txt \
+	  --routed $(ECO)/retime_nets.txt --out $@
+$(ECO)/eco.odb: $(ECO)/retimed.odb $(ECO)/retime_nets.txt $(ECO)/retime_neighbours.txt eco/route_eco.tcl
 	$(ECO_ENV) ECO_STAGE=retime_route ECO_IN=$(ECO)/retimed.odb ECO_NETS=$(ECO)/retime_nets.txt ECO_OUT=$@ \
+	  ECO_NEIGHBOURS=$(ECO)/retime_neighbours.txt ECO_CELLS="$(ECO)/retime_added.txt $(ECO)/retime_resized.txt" \
 	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/retime_route.log
 
 # FILL, DATABASE AND STREAM
@@ -140,9 +160,17 @@ eco-checks: $(ECO)/final.gds
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) TOP_BUILD=$(ECO) TOP_ODB=$(ECO)/final.odb BIST_TOP=$(ECO)/final.v \
 	  CHECKS=$(ECO_CHECKS) CHECKS_OUT=$(ECO_CHECKS) own-checks
 
+# FROZEN EXCEPTIONS
+# The committed except list must be the one that this build's netlist patch gives.
+eco-except: $(ECO)/frozen_except.toml
+$(ECO)/frozen_except.toml: $(ECO)/removed.txt $(ECO)/added.txt eco/frozen_except.py signoff/pucch_top_eco_except.toml
+	python3 eco/frozen_except.py --removed $(ECO)/removed.txt --added $(ECO)/added.txt --out $@.new
+	cmp $@.new signoff/pucch_top_eco_except.toml
+	mv $@.new $@
+
 # SIGN-OFF
 # After the partition's, since the check levels reads its verdict.
-signoff-eco: eco-views signoff-head
+signoff-eco: eco-views eco-except signoff-head
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_top_eco.failed
 	signoff run signoff/pucch_top_eco.toml --out build/signoff/pucch_top_eco -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) \
 	  || touch build/signoff/pucch_top_eco.failed

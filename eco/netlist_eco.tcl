@@ -198,17 +198,28 @@ global_connect
 # PLACEMENT
 # Only the new cells move. Placed at the centre of their nets, most of the
 # sequencer's new cells piled up in the south channel below the top region (up
-# to 98% of a 10 um bin), and the global router then ran for over 20 minutes
-# without an end. The global placer spreads them with every start cell fixed,
-# and the legalizer then moves only them.
+# to 98% of a 10 um bin), and spread by the global placer alone they still lay
+# along the channel, whose buses then left their routes 821 markers. A fence over
+# the top region, above the channel by ECO_FENCE_SOUTH, holds them beside the
+# sequencer's own cells. The global placer spreads them with every start cell
+# fixed, and the legalizer then moves only them.
+lassign $::env(TOP_REGION) fence_west fence_south fence_east fence_north
+set fence_south [expr {$fence_south + $::env(ECO_FENCE_SOUTH)}]
+set region [odb::dbRegion_create $block eco_fence]
+odb::dbBox_create $region {*}[lmap value [list $fence_west $fence_south $fence_east $fence_north] {
+    expr {round($value * [$block getDbUnitsPerMicron])}
+}]
+set group [odb::dbGroup_create $region eco_fence]
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $created [$inst getName]]} {
+    if {[dict exists $created [$inst getName]]} {
+        $group addInst $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus FIRM
         lappend locked $inst
     }
 }
-global_placement -skip_initial_place -skip_io -density 0.6 -overflow 0.02 -bin_grid_count 256 -pad_left 2 -pad_right 2
+global_placement -skip_initial_place -skip_io -density $::env(ECO_DENSITY) -overflow 0.02 -bin_grid_count 256 -pad_left 2 -pad_right 2
 foreach inst $locked {
     $inst setPlacementStatus LOCKED
 }
@@ -217,6 +228,9 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# The fence served the placement only; later buffers are placed without it.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # CHECK
 dump_netlist $out/netlist_dump.txt

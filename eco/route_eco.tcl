@@ -9,8 +9,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
 # CHANGED NETS
-# The stage's own list, and the nets that an earlier attempt found without pin
-# access (see below).
+# The stage's own list, the untouched nets whose wiring lies over the stage's
+# new cells, and the nets that an earlier attempt found without pin access (see
+# below). The router can't move a net that keeps its wires, so a new cell under
+# another net's M2 wire was left with shorts at its pins (run e05).
 proc read_names {file} {
     if {![file exists $file]} {
         return {}
@@ -22,7 +24,7 @@ proc read_names {file} {
 }
 set access_file $out/${stage}_access_nets.txt
 set changed {}
-foreach name [lsort -unique [concat [read_names $::env(ECO_NETS)] [read_names $access_file]]] {
+foreach name [lsort -unique [concat [read_names $::env(ECO_NETS)] [read_names $::env(ECO_NEIGHBOURS)] [read_names $access_file]]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "changed net $name is not in $::env(ECO_IN)"
@@ -113,9 +115,14 @@ if {$failed} {
 }
 write_db $::env(ECO_OUT)
 
-# Markers that the router leaves are judged by their nets. Those on nets it did
-# not route were in the 1.0 database already as the router reads it back (the
-# clock nets' double-spaced rule against the M1 rails), and it can't move them.
+# Markers that the router leaves are judged by their nets and cells. Those on
+# nets it did not route and on old cells were in the 1.0 database already as the
+# router reads it back (the clock nets' double-spaced rule against the M1 rails),
+# and it can't move them.
+set new_cells [dict create]
+foreach name [concat {*}[lmap file $::env(ECO_CELLS) {read_names $file}]] {
+    dict set new_cells [string map {\\ {}} $name] 1
+}
 set handle [open $reports/${stage}_drc.rpt]
 set own 0
 set others 0
@@ -126,6 +133,9 @@ foreach line [split [read $handle] "\n"] {
     set mine 0
     foreach source $sources {
         if {[regexp {^net:(.*)$} $source -> name] && [dict exists $routed $name]} {
+            set mine 1
+        }
+        if {[regexp {^inst:(.*)$} $source -> name] && [dict exists $new_cells [string map {\\ {}} $name]]} {
             set mine 1
         }
     }

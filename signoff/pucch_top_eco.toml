@@ -1,4 +1,4 @@
-include = ["signoff/pucch_top.limits.toml", "flow/pucch_top_bumps.toml"]
+include = ["signoff/pucch_top.limits.toml", "flow/pucch_top_bumps.toml", "signoff/pucch_top_eco_except.toml"]
 name = "pucch_top_eco"
 design = "designs/pucch_top_eco.json"
 
@@ -10,12 +10,12 @@ gds = "build/pucch_top_eco/final.gds"
 
 # The ECO changes the sequencer and the south command-valid registers on the
 # signed-off 1.0 layout. Outline, ports, pins, the clock tree and every cell
-# that it keeps stay where they were.
+# that it keeps stay where they were. The except list is generated from the
+# netlist patch into its own file.
 [frozen]
-start = "build/pucch_top/final.odb"
+start = "build/pucch_top/routed.odb"
 keep = ["outline", "ports", "pins", "pin_order", "placement", "clock_tree"]
-except = []
-reason = "the patch removes cells of the sequencer, which placement counts, and hangs its new flops on leaf nets of the register tree, which clock_tree counts"
+reason = "the patch removes the 1.0 sequencer's cells that its new logic replaces, which placement counts, and hangs its new flops on leaf nets of the register tree, which clock_tree counts together with the removed flops and the one leaf buffer left without a load"
 
 # Bounds on the ECO itself, from the netlist patch (about 2,100 cells added,
 # 950 removed, 2,600 nets with new pins) with room for the repair buffers. The
