@@ -15,6 +15,9 @@ ECO_EARLY_ENV = $(TOP_EARLY_ENV) OUT=$(ECO)
 # each on 8 threads) and works only around markers after that. It stops early
 # once no marker is left.
 ECO_DROUTE_ITER ?= 16
+# The repair's few buffers settle within the first sweeps, and later iterations
+# only meet the 1.0 database's clock-spacing markers again.
+ECO_REPAIR_DROUTE_ITER ?= 8
 ECO_ROUTE_ADJUST ?=
 # The new cells' fence starts this far (um) above the top region's south edge,
 # and the global placer spreads them to this density.
@@ -68,7 +71,9 @@ $(ECO)/added.txt $(ECO)/removed.txt $(ECO)/nets.txt: $(ECO)/netlist.odb ;
 # The changed nets are routed on the 1.0 wires, the repair mends what the change
 # broke on that route's extraction, and its nets are routed the same way. These
 # stages time the partitions on their views from before the partition's ECO, as
-# the 1.0 top's route does, so they run beside the partition's layout.
+# the 1.0 top's route does, so they run beside the partition's layout. A repair
+# stage keeps the extraction that it timed on beside its database, which the
+# next route passes on when the repair made no edit.
 # Each route also lays out again the untouched nets whose M1 or M2 wiring lies
 # over the stage's new or resized cells.
 NEIGHBOUR_NETS = openroad -python -no_splash eco/neighbour_nets.py
@@ -90,6 +95,7 @@ $(ECO)/repair.sha: $(ECO)/routed.odb $(ECO)/added.txt eco/repair_eco.tcl flow/pl
 $(ECO)/repaired.odb: $(ECO)/repair.sha
 	$(ECO_EARLY_ENV) ECO_STAGE=repair ECO_IN=$(ECO)/routed.odb ECO_ADDED=$(ECO)/added.txt ECO_OUT=$@ \
 	  $(OPENROAD) eco/repair_eco.tcl 2>&1 | tee $(@D)/logs/repair.log
+	cp $(ECO)/routed.spef $(ECO)/repaired.spef
 $(ECO)/repair_nets.txt $(ECO)/repair_added.txt $(ECO)/repair_resized.txt: $(ECO)/repaired.odb ;
 
 $(ECO)/repair_neighbours.txt: $(ECO)/repaired.odb $(ECO)/repair_nets.txt eco/neighbour_nets.py
@@ -98,7 +104,7 @@ $(ECO)/repair_neighbours.txt: $(ECO)/repaired.odb $(ECO)/repair_nets.txt eco/nei
 $(ECO)/rerouted.odb: $(ECO)/repaired.odb $(ECO)/repair_nets.txt $(ECO)/repair_neighbours.txt eco/route_eco.tcl
 	$(ECO_EARLY_ENV) ECO_STAGE=repair_route ECO_IN=$(ECO)/repaired.odb ECO_NETS=$(ECO)/repair_nets.txt ECO_OUT=$@ \
 	  ECO_NEIGHBOURS=$(ECO)/repair_neighbours.txt ECO_CELLS="$(ECO)/repair_added.txt $(ECO)/repair_resized.txt" \
-	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/repair_route.log
+	  ECO_DROUTE_ITER=$(ECO_REPAIR_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/repair_route.log
 
 # FINAL VIEWS
 # The same repair, timed on the partition's final views, which differ from the
@@ -111,6 +117,7 @@ $(ECO)/retimed.odb: $(ECO)/retime.sha
 	cmp $(HEAD_PRE)/pucch_head.lef $(HEAD)/pucch_head.lef
 	$(ECO_ENV) ECO_STAGE=retime ECO_IN=$(ECO)/rerouted.odb ECO_ADDED="$(ECO)/added.txt $(ECO)/repair_added.txt" ECO_OUT=$@ \
 	  $(OPENROAD) eco/repair_eco.tcl 2>&1 | tee $(@D)/logs/retime.log
+	cp $(ECO)/rerouted.spef $(ECO)/retimed.spef
 $(ECO)/retime_nets.txt $(ECO)/retime_added.txt $(ECO)/retime_resized.txt: $(ECO)/retimed.odb ;
 
 $(ECO)/retime_neighbours.txt: $(ECO)/retimed.odb $(ECO)/retime_nets.txt eco/neighbour_nets.py
@@ -119,7 +126,7 @@ $(ECO)/retime_neighbours.txt: $(ECO)/retimed.odb $(ECO)/retime_nets.txt eco/neig
 $(ECO)/eco.odb: $(ECO)/retimed.odb $(ECO)/retime_nets.txt $(ECO)/retime_neighbours.txt eco/route_eco.tcl
 	$(ECO_ENV) ECO_STAGE=retime_route ECO_IN=$(ECO)/retimed.odb ECO_NETS=$(ECO)/retime_nets.txt ECO_OUT=$@ \
 	  ECO_NEIGHBOURS=$(ECO)/retime_neighbours.txt ECO_CELLS="$(ECO)/retime_added.txt $(ECO)/retime_resized.txt" \
-	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/retime_route.log
+	  ECO_DROUTE_ITER=$(ECO_REPAIR_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/retime_route.log
 
 # FILL, DATABASE AND STREAM
 # The flow's own finish on the ECO's database. The stream reads the partition's
@@ -143,7 +150,10 @@ $(ECO)/final.gds: $(ECO)/final.odb eco/gds_eco.py eco/check_gds_cells.py flow/gd
 $(ECO)/pucch_top.lef: $(ECO)/final.odb flow/abstract.tcl
 	$(ECO_ENV) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/logs/abstract.log
 
-eco: $(ECO)/final.gds $(ECO)/pucch_top.lef
+$(ECO)/final.png: $(ECO)/final.odb flow/image.tcl
+	$(ECO_ENV) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > /dev/null 2>&1
+
+eco: $(ECO)/final.gds $(ECO)/pucch_top.lef $(ECO)/final.png
 
 # VIEWS
 # The hand-off views of release 1.1 as views.mk makes them, with the ECO's

@@ -26,10 +26,12 @@ set hold_slack [sta::worst_slack_cmd min]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "ECO $stage: setup [format %.1f [expr {$setup_slack * 1e12}]] ps, hold [format %.1f [expr {$hold_slack * 1e12}]] ps, $electrical slew and capacitance violations"
 
-# START CELLS
-# Every cell of the 1.0 database is held by dont_touch, so that the repair can
-# size only the cells that the patch added and otherwise inserts buffers. A
-# start cell keeps its master and its place.
+# START CELLS AND NETS
+# The repair may work only on nets with a pin on a new cell, so every other net
+# is held by dont_touch. Held cells can't be used, because the resizer stops
+# with RSZ-3006 when it buffers a net that ends on one (run e05). A start cell
+# that the repair widens gets its old master back after the repair, so that no
+# start cell has to move, and one resized in its own footprint is kept.
 set added [dict create]
 foreach file $::env(ECO_ADDED) {
     set handle [open $file]
@@ -40,11 +42,27 @@ foreach file $::env(ECO_ADDED) {
     }
     close $handle
 }
-set start_cells {}
+set start_masters [dict create]
 foreach inst [$block getInsts] {
-    if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend start_cells $inst
+    if {![dict exists $added [$inst getName]]} {
+        dict set start_masters [$inst getName] [$inst getMaster]
+    }
+}
+set start_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+        continue
+    }
+    set patched 0
+    foreach iterm [$net getITerms] {
+        if {[dict exists $added [[$iterm getInst] getName]]} {
+            set patched 1
+            break
+        }
+    }
+    if {!$patched} {
+        $net setDoNotTouch 1
+        lappend start_nets $net
     }
 }
 
@@ -60,9 +78,12 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+}
 set net_pins [dict create]
 foreach net [$block getNets] {
-    dict set net_pins [$net getName] [llength [$net getITerms]]
+    dict set net_pins [$net getName] [net_pins $net]
 }
 
 # REPAIR
@@ -72,15 +93,32 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+# The SDC holds test_mode and scan_en by case analysis in func, and the resizer
+# leaves a constant net alone. The patch's loads on their trees then kept up to
+# 866 ps of slew (run e05), so the design repair runs without that case analysis.
 if {$electrical > 0} {
+    set test_ports [get_ports {test_mode scan_en}]
+    unset_case_analysis $test_ports
     repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 $test_ports
 }
 if {$setup_slack < 0} {
-    repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer"
+    repair_timing -setup -setup_margin 5 -sequence "sizeup,swap,buffer" -skip_gate_cloning -skip_buffer_removal
 }
 if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 5
 }
+
+# WIDENED START CELLS
+set restored 0
+dict for {name master} $start_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master && [[$inst getMaster] getWidth] != [$master getWidth]} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+puts "ECO $stage: $restored widened start cells restored"
 
 # LEGALIZATION
 # Every cell that was placed before the repair is locked, so that only its new
@@ -97,12 +135,13 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-foreach inst $start_cells {
-    $inst setDoNotTouch 0
+foreach net $start_nets {
+    $net setDoNotTouch 0
 }
 
 # EDITS
 # New and resized cells, and every net whose pins changed, for the next route.
+# A cell that only had a load moved to a new buffer keeps its other wires.
 set new_cells {}
 set resized {}
 set nets [dict create]
@@ -110,10 +149,8 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
         lappend new_cells $name
-    } elseif {[dict get $before $name] ne [cell_state $inst]} {
-        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-            lappend resized $name
-        }
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend resized $name
     } else {
         continue
     }
@@ -126,7 +163,7 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net]} {
         if {[$net getSigType] ni {POWER GROUND}} {
             dict set nets $name 1
         }
