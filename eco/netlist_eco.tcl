@@ -232,6 +232,91 @@ check_placement -verbose
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
 
+# CLOCK LEAVES
+# The helper hangs each new flop on a leaf of the register tree by its first
+# place, but the fence moves it, and leaves that took up to 15 far flops broke
+# the clock-pin slew limit of 60 ps at TT (run e05). Each new flop now goes to
+# the nearest leaf buffer of its tree from where it stands, and no leaf takes
+# more sinks than the fullest leaf that the start keeps.
+set leaf_sinks [dict create]
+set leaf_driver [dict create]
+set leaf_limit 0
+foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> tree]} {
+        continue
+    }
+    set driver ""
+    set sinks 0
+    set start_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr sinks
+            if {![dict exists $created [[$iterm getInst] getName]]} {
+                incr start_sinks
+            }
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    set box [$driver getBBox]
+    dict set leaf_driver [$net getName] [list $tree [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict set leaf_sinks [$net getName] $sinks
+    set leaf_limit [expr {max($leaf_limit, $start_sinks)}]
+}
+set moved_leaves 0
+foreach name [lsort [dict keys $created]] {
+    set inst [$block findInst $name]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![dict exists $leaf_driver [[$clock getNet] getName]]} {
+        continue
+    }
+    set current [[$clock getNet] getName]
+    set tree [lindex [dict get $leaf_driver $current] 0]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    dict for {leaf place} $leaf_driver {
+        lassign $place leaf_tree leaf_x leaf_y
+        if {$leaf_tree ne $tree || ($leaf ne $current && [dict get $leaf_sinks $leaf] >= $leaf_limit)} {
+            continue
+        }
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    # A leaf over the limit keeps no new flop that another leaf can take.
+    if {$best eq $current && [dict get $leaf_sinks $current] > $leaf_limit} {
+        set best ""
+        dict for {leaf place} $leaf_driver {
+            lassign $place leaf_tree leaf_x leaf_y
+            if {$leaf_tree ne $tree || $leaf eq $current || [dict get $leaf_sinks $leaf] >= $leaf_limit} {
+                continue
+            }
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq "" || $best eq $current} {
+        continue
+    }
+    $clock disconnect
+    $clock connect [$block findNet $best]
+    dict incr leaf_sinks $current -1
+    dict incr leaf_sinks $best
+    incr moved_leaves
+}
+puts "netlist_eco: $moved_leaves new flops moved to another leaf, at most $leaf_limit sinks a leaf"
+
 # CHECK
 dump_netlist $out/netlist_dump.txt
 exec {*}[helper_command check $out/netlist_dump.txt] >@ stdout 2>@ stderr
