@@ -18,6 +18,9 @@ ECO_DROUTE_ITER ?= 16
 # The repair's few buffers settle within the first sweeps, and later iterations
 # only meet the 1.0 database's clock-spacing markers again.
 ECO_REPAIR_DROUTE_ITER ?= 8
+# Each repair ends with a session in shift, which buffers the patch's scan hops
+# that miss the hold margin there.
+ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
 ECO_ROUTE_ADJUST ?=
 # The new cells' fence starts this far (um) above the top region's south edge,
 # and the global placer spreads them to this density.
@@ -89,12 +92,15 @@ $(ECO)/routed.odb: $(ECO)/route.sha
 	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/route.log
 
 eco-repair: $(ECO)/rerouted.odb
-$(ECO)/repair.sha: $(ECO)/routed.odb $(ECO)/added.txt eco/repair_eco.tcl flow/platform.tcl constraints/pucch_top.sdc \
+$(ECO)/repair.sha: $(ECO)/routed.odb $(ECO)/added.txt eco/repair_eco.tcl eco/hold_shift_eco.tcl flow/platform.tcl constraints/pucch_top.sdc \
   $(HEAD_PRE)/pucch_head_ss.lib $(HEAD_PRE)/pucch_head_ff.lib FORCE
 	@$(STAMP) $(call values,HOLD_MARGIN MAX_WIRE_LENGTH DONT_USE TOP_DISPLACEMENT)
 $(ECO)/repaired.odb: $(ECO)/repair.sha
 	$(ECO_EARLY_ENV) ECO_STAGE=repair ECO_IN=$(ECO)/routed.odb ECO_ADDED=$(ECO)/added.txt ECO_OUT=$@ \
 	  $(OPENROAD) eco/repair_eco.tcl 2>&1 | tee $(@D)/logs/repair.log
+	$(ECO_EARLY_ENV) ECO_STAGE=repair ECO_IN=$@ ECO_SPEF=$(ECO)/routed.spef ECO_OUT=$@ \
+	  ECO_ADDED="$(ECO)/added.txt $(ECO)/repair_added.txt" ECO_NETS="$(ECO)/nets.txt $(ECO)/repair_nets.txt" \
+	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) $(OPENROAD) eco/hold_shift_eco.tcl 2>&1 | tee $(@D)/logs/repair_shift_hold.log
 	cp $(ECO)/routed.spef $(ECO)/repaired.spef
 $(ECO)/repair_nets.txt $(ECO)/repair_added.txt $(ECO)/repair_resized.txt: $(ECO)/repaired.odb ;
 
@@ -110,13 +116,17 @@ $(ECO)/rerouted.odb: $(ECO)/repaired.odb $(ECO)/repair_nets.txt $(ECO)/repair_ne
 # The same repair, timed on the partition's final views, which differ from the
 # early ones by the partition's own ECO. In 1.0 the top needed no edit at this
 # point, and then the route copies the database.
-$(ECO)/retime.sha: $(ECO)/rerouted.odb $(ECO)/repair_added.txt eco/repair_eco.tcl \
+$(ECO)/retime.sha: $(ECO)/rerouted.odb $(ECO)/repair_added.txt eco/repair_eco.tcl eco/hold_shift_eco.tcl \
   $(HEAD)/pucch_head.lef $(HEAD)/pucch_head_ss.lib $(HEAD)/pucch_head_ff.lib FORCE
 	@$(STAMP) $(call values,HOLD_MARGIN MAX_WIRE_LENGTH DONT_USE TOP_DISPLACEMENT)
 $(ECO)/retimed.odb: $(ECO)/retime.sha
 	cmp $(HEAD_PRE)/pucch_head.lef $(HEAD)/pucch_head.lef
 	$(ECO_ENV) ECO_STAGE=retime ECO_IN=$(ECO)/rerouted.odb ECO_ADDED="$(ECO)/added.txt $(ECO)/repair_added.txt" ECO_OUT=$@ \
 	  $(OPENROAD) eco/repair_eco.tcl 2>&1 | tee $(@D)/logs/retime.log
+	$(ECO_ENV) ECO_STAGE=retime ECO_IN=$@ ECO_SPEF=$(ECO)/rerouted.spef ECO_OUT=$@ \
+	  ECO_ADDED="$(ECO)/added.txt $(ECO)/repair_added.txt $(ECO)/retime_added.txt" \
+	  ECO_NETS="$(ECO)/nets.txt $(ECO)/repair_nets.txt $(ECO)/retime_nets.txt" \
+	  ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) $(OPENROAD) eco/hold_shift_eco.tcl 2>&1 | tee $(@D)/logs/retime_shift_hold.log
 	cp $(ECO)/rerouted.spef $(ECO)/retimed.spef
 $(ECO)/retime_nets.txt $(ECO)/retime_added.txt $(ECO)/retime_resized.txt: $(ECO)/retimed.odb ;
 
