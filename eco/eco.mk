@@ -92,7 +92,7 @@ $(ECO)/routed.odb: $(ECO)/route.sha
 	  ECO_DROUTE_ITER=$(ECO_DROUTE_ITER) ECO_ROUTE_ADJUST="$(ECO_ROUTE_ADJUST)" $(OPENROAD) eco/route_eco.tcl 2>&1 | tee $(@D)/logs/route.log
 
 eco-repair: $(ECO)/rerouted.odb
-$(ECO)/repair.sha: $(ECO)/routed.odb $(ECO)/added.txt eco/repair_eco.tcl eco/hold_shift_eco.tcl flow/platform.tcl constraints/pucch_top.sdc \
+$(ECO)/repair.sha: $(ECO)/routed.odb $(ECO)/added.txt eco/repair_eco.tcl eco/hold_shift_eco.tcl eco/legalize.tcl flow/platform.tcl constraints/pucch_top.sdc \
   $(HEAD_PRE)/pucch_head_ss.lib $(HEAD_PRE)/pucch_head_ff.lib FORCE
 	@$(STAMP) $(call values,HOLD_MARGIN MAX_WIRE_LENGTH DONT_USE TOP_DISPLACEMENT)
 $(ECO)/repaired.odb: $(ECO)/repair.sha
@@ -116,7 +116,7 @@ $(ECO)/rerouted.odb: $(ECO)/repaired.odb $(ECO)/repair_nets.txt $(ECO)/repair_ne
 # The same repair, timed on the partition's final views, which differ from the
 # early ones by the partition's own ECO. In 1.0 the top needed no edit at this
 # point, and then the route copies the database.
-$(ECO)/retime.sha: $(ECO)/rerouted.odb $(ECO)/repair_added.txt eco/repair_eco.tcl eco/hold_shift_eco.tcl \
+$(ECO)/retime.sha: $(ECO)/rerouted.odb $(ECO)/repair_added.txt eco/repair_eco.tcl eco/hold_shift_eco.tcl eco/legalize.tcl \
   $(HEAD)/pucch_head.lef $(HEAD)/pucch_head_ss.lib $(HEAD)/pucch_head_ff.lib FORCE
 	@$(STAMP) $(call values,HOLD_MARGIN MAX_WIRE_LENGTH DONT_USE TOP_DISPLACEMENT)
 $(ECO)/retimed.odb: $(ECO)/retime.sha

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/platform.tcl
+source [file join [file dirname [file normalize [info script]]] legalize.tcl]
 
 set out $::env(OUT)
 set reports $out/reports
@@ -75,18 +76,7 @@ set added [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getNam
 puts "ECO $stage shift hold: [llength $added] buffers, worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
 # LEGALIZATION
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_added $before
 
 # EDITS
 # The buffers and their nets join the stage's lists for the next route.

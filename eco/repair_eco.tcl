@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/platform.tcl
+source [file join [file dirname [file normalize [info script]]] legalize.tcl]
 
 set out $::env(OUT)
 set reports $out/reports
@@ -123,18 +124,7 @@ puts "ECO $stage: $restored widened start cells restored"
 # LEGALIZATION
 # Every cell that was placed before the repair is locked, so that only its new
 # buffers move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement -max_displacement $::env(DPL_DISPLACEMENT)
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_added $before
 foreach net $start_nets {
     $net setDoNotTouch 0
 }

@@ -60,10 +60,56 @@ The first repair stopped with RSZ-3006 twice. The resizer cannot insert a buffer
    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_head0/cfg_data[16]' is dont_touch. Cannot insert a buffer.
    [ERROR RSZ-3006] Failed to insert buffer before loads for net net5458
 
-`net5458` is a 1.0 net that the patch does not touch, which the wire-length repair wanted to buffer. The stage now holds every net without a pin on a new cell instead of the cells, and after the repair it gives any start cell that the resizer made wider its 1.0 master back (none was). A cell whose only change is a load moved to a new buffer keeps its other wires: the first version of the stage rerouted every net of such a cell, 767 nets including five clock leaves, where 48 changed.
+`net5458` is a 1.0 net that the patch does not touch, which the wire-length repair wanted to buffer. The stage now holds every net without a pin on a new cell instead of the cells, and after the repair it gives any start cell that the resizer made wider its 1.0 master back. A cell whose only change is a load moved to a new buffer keeps its other wires: the first version of the stage rerouted every net of such a cell, 767 nets including five clock leaves, where 48 changed. With these changes the repair inserted 34 buffers in 13 nets and reached +24.2 ps of setup on its estimates, and the repair's route of 182 nets (48 and 134 neighbours) left no marker of its own (139 on untouched nets, one more clock-spacing marker against VSS). On the partition's final views the retime stage found nothing to do (setup +23.3 ps, hold +1.6 ps), and fill, stream, LEF and views followed. `eco/check_gds_cells.py` passed on the stream (223 structures, one top cell, 376 cells each defined once and equal to their source).
 
-::
+Sign-off of the first layout
+----------------------------
 
-   [INFO RSZ-0038] Inserted 34 buffers in 13 nets.
-   [INFO RSZ-0039] Resized 2 instances.
-   ECO repair: after repair on estimates, setup 24.2 ps, hold 1.6 ps
+The sign-off command ran on this layout from a separate checkout with copies of the build, without `--record` (so its figures are not in `runs/signoff.csv`). Outline, ports, pins, pin order, placement and clock tree passed `frozen` with the generated except list, and `equiv`, `structure`, `crossings`, `placement`, `routing`, `lvs`, `grid`, `power`, `ir`, `gatesim`, `coverage` and `bench` passed. Three checks failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - electrical
+     - 96 pins over the 320 ps slew limit at SS, worst `eco_cell_239/A` at 867 ps
+     - the patch's loads on the `test_mode` net from its port buffer at the west end, and the new flops' SE pins on 1.0 scan-enable nets. The SDC holds both ports by case analysis in func, and the resizer leaves a constant net alone
+   * - slack
+     - hold in shift -1.6 ps at TT and -9.9 ps at FF, `u_mbist.mismatch[64]_reg/QN` to `south_cmd_valid[7]_reg/SI`
+     - a scan hop into a new flop, which the func repair does not time because scan_en is held there
+   * - clocks
+     - clock-pin slew 76.8 ps at TT (at most 60), 19 of 3,303 pins
+     - the helper hangs each new flop on the leaf nearest its first place, before the fence moves it; leaves took up to 15 new flops, a median of 26 um from their buffer
+
+Fixes, in the scripts for the next build:
+
+- The design repair runs without the case analysis on `test_mode` and `scan_en`. On this layout's repair input it inserted 44 buffers in 18 nets and left one pin 0.66 ps over the limit on estimates, against 99 before.
+- After each repair a session in shift (`eco/hold_shift_eco.tcl`) puts a buffer in front of every scan hop of the patch below the 10 ps hold margin, one a round. The resizer's own hold repair gave up at the first endpoint that it may not touch (a 1.0 path at +1.6 ps). On this layout's repair it added 31 buffers and took the worst shift hold from -9.9 ps to +1.6 ps, that 1.0 path.
+- After the fence placement, each new flop moves to the nearest leaf of its tree with at most 11 sinks, the fullest leaf that the start keeps. In a trial of the netlist stage 179 of 186 new flops moved, and the median distance to the leaf buffer fell from 26.2 to 6.3 um (largest 56.6 um, unchanged). Its changed nets rose from 2,552 to 2,606.
+
+These fixes change the netlist stage, so the next build lays out the ECO again from the start. None of them has been through the route and sign-off yet.
+
+Time
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+   * - netlist patch and fence placement
+     - 5
+   * - route of 4,245 nets, 17 iterations
+     - 55
+   * - repair
+     - 3
+   * - repair's route of 182 nets, 8 iterations
+     - 30
+   * - retime, fill, stream, LEF and views
+     - 40
+   * - sign-off of the first layout (6 jobs)
+     - see below
+
+The route's last 12 iterations met only the 138 markers that stay, so 8 iterations would have served there as well. The first route keeps 16, since in the release run it runs beside the partition's layout, off the critical path.

@@ -17,7 +17,15 @@ Release 1.1 mends a functional fault of the top's sequencer that release 1.0 lef
 - The bench runs `backpressure` and `outage` carry the three cases as new phases. With the 1.0 RTL they fail, and with the patch all 12 runs pass (run record `runs/e03_slot_tracking.rst`).
 - The top is an ECO of its 1.0 routed database (`eco/eco.mk`): synthesis of the patched RTL, the changed registers' cones copied in and dead gates removed, new cells placed with every start cell locked, only changed nets routed, repair of what the change broke, fill and a stream that writes each cell once. Its sign-off configuration is `signoff/pucch_top_eco.toml`, with the same limits and a `[frozen]` table whose start is the 1.0 top's routed database.
 
-Release 1.1 has no layout yet and is not signed off. The netlist patch is done and its own check passes (2,071 cells added, 925 removed, run e03), but the first detailed route of its 2,552 nets left 821 router markers, most in the south channel below the top region, and a second try with the channel blocked did not get through global routing (run e04). Release 1.0 stays the signed-off release, and `make -j 3 signoff-1.0` builds it.
+Release 1.1 is not signed off. The ECO has a complete layout (run e05): the patch's 2,071 cells go in a fence over the top region, and each route also lays out again the untouched nets whose M1 or M2 wiring lies over the new cells, which the router could not move. The route of 4,245 nets then left no marker of its own (138 clock-spacing markers on untouched nets, the class that e04 found), and the repair, its route, fill, stream and views followed. The sign-off command on that layout, run from a copy without `--record`, passed `frozen` with the generated except list, `equiv`, `routing`, `lvs`, `ir` and the other checks named in e05, and failed three:
+
+| check | first layout (e05) | fix in the scripts |
+|---|---|---|
+| electrical | 96 pins over 320 ps at SS, worst 867 ps on the patch's `test_mode` loads | design repair without the case analysis on `test_mode` and `scan_en` |
+| slack | shift hold -9.9 ps at FF into `south_cmd_valid[7]_reg/SI` | a shift-mode session buffers the patch's scan hops (`eco/hold_shift_eco.tcl`) |
+| clocks | clock-pin slew 76.8 ps at TT on 19 pins | new flops move to the nearest leaf with at most 11 sinks after the fence placement |
+
+Each fix was tried on that layout's stages (e05) but has not been through a route and sign-off. The next build lays out the ECO again from its netlist stage, then one full build is signed off with `--record`, and the release run follows. Release 1.0 stays the signed-off release, and `make -j 3 signoff-1.0` builds it.
 
 ## Release 1.0
 
@@ -91,7 +99,7 @@ top       hold  shift TT +0.0179 ns  u_mbist.mismatch[67]_reg -> u_mbist.mismatc
 
 - The ECO stage costs one full detailed route when it edits anything, about 1.5 to 1.8 hours for the partition, and the partition's ECO is due in every run (shift hold -20.4 ps after the detailed route in r04).
 - The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (93 s in r04's partition sign-off and 102 s in the top's second run, beside other runs; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
-- Release 1.0's sequencer faults R22 to R24 (a late report counting for slot n + 4, more than four open slots, a release reaching a head that missed the slot) stay in 1.0 and are fixed by release 1.1, which is not signed off yet. Still to do for 1.1: a placement of the patch that routes clean (run e04 lists the next steps), the ECO's repair, fill, stream and views, its `[frozen]` exceptions, one full build signed off with `--record` and its rows in `runs/signoff.csv`, and the release run of one `make signoff` from a clean checkout, planned at about 5 h 50 min (run e04).
+- Release 1.0's sequencer faults R22 to R24 (a late report counting for slot n + 4, more than four open slots, a release reaching a head that missed the slot) stay in 1.0 and are fixed by release 1.1, which is not signed off yet. Still to do for 1.1: a build of the ECO with the three fixes of run e05 that passes the sign-off command, one such build signed off with `--record` and its rows in `runs/signoff.csv`, and the release run of one `make signoff` from a clean checkout, planned at about 5 h 50 min (run e04).
 - The top's GDS of 1.0 holds every standard cell that both levels use twice, with identical shapes (run v01). The 1.1 stream (`eco/gds_eco.py`) writes each cell once, and `eco/check_gds_cells.py` fails on the 1.0 GDS and passes on the re-streamed 1.0 layout.
 - Mutant survivor 90 of the 1.1 top is in the new code and cannot change an output: a k-induction proof of the sequencer against it passed (run e03). It was run in a scratch folder and is not in the repository.
 - Mutant survivors: 101 in `head_frame` (not reached by any run) and, at the top, 102 and 104, argued unable to change an output (run m01).
