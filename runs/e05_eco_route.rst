@@ -65,7 +65,7 @@ The first repair stopped with RSZ-3006 twice. The resizer cannot insert a buffer
 Sign-off of the first layout
 ----------------------------
 
-The sign-off command ran on this layout from a separate checkout with copies of the build, without `--record` (so its figures are not in `runs/signoff.csv`). Outline, ports, pins, pin order, placement and clock tree passed `frozen` with the generated except list, and `equiv`, `structure`, `crossings`, `placement`, `routing`, `lvs`, `grid`, `power`, `ir`, `gatesim`, `coverage` and `bench` passed. Three checks failed:
+The sign-off command ran on this layout (6 jobs, 67 min) from a separate checkout at 07bb7ad with copies of the build, without `--record`, so its figures are not in `runs/signoff.csv` and its `record` check stopped for want of rows. It passed 26 checks. Outline, ports, pins, pin order, placement and clock tree passed `frozen` with the generated except list, and `equiv`, `rtl`, `structure`, `crossings`, `placement`, `routing`, `lvs`, `drc`, `grid`, `power`, `ir`, `gatesim`, `coverage`, `bench`, `mutants`, `levels` and `goals` passed among them. Three checks failed:
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +82,34 @@ The sign-off command ran on this layout from a separate checkout with copies of 
    * - clocks
      - clock-pin slew 76.8 ps at TT (at most 60), 19 of 3,303 pins
      - the helper hangs each new flop on the leaf nearest its first place, before the fence moves it; leaves took up to 15 new flops, a median of 26 um from their buffer
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first layout
+     - 1.0 top (r05)
+   * - setup slack
+     - +23.3 ps
+     - +23.1 ps
+   * - hold slack
+     - -9.9 ps (shift, FF)
+     - +4.3 ps
+   * - cells added, removed, moved (goal)
+     - 2,105 (2,600), 925 (1,000), 0
+     -
+   * - nets rerouted (goal)
+     - 5,187 (10,400)
+     -
+   * - power, workload at TT
+     - 128.6 mW
+     - 128.3 mW
+   * - static drop VDD, VSS (limit 1.8%)
+     - 0.814%, 1.020%
+     - 1.019% (worst rail)
+   * - mutants caught, all and control
+     - 26 of 30, 17 of 20
+     - 
 
 Fixes, in the scripts for the next build:
 
@@ -110,6 +138,6 @@ Time
    * - retime, fill, stream, LEF and views
      - 40
    * - sign-off of the first layout (6 jobs)
-     - see below
+     - 67
 
 The route's last 12 iterations met only the 138 markers that stay, so 8 iterations would have served there as well. The first route keeps 16, since in the release run it runs beside the partition's layout, off the critical path.

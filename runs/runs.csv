@@ -64,3 +64,7 @@ c11,63eac22,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 31 
 e04,63eac22,pucch_top_eco,route,,,,,821,,,ECO route of 2552 changed nets on the spread patch: 8 iterations in 42 min; 821 markers (561 shorts) mostly in the south channel; 448 on routed nets; stage failed
 e04,63eac22,pucch_top_eco,route,,,,,,,,second try with a placement blockage over the south channel below the top region: global route still in its maze stage after 19 min; stopped; blockage taken out
 e04,6d885bf,pucch_top_eco,route,,,,,821,,,detailed route continued from the first try's database for two more iterations: 821 and 821 markers; not converging; stopped
+e05,45cc070,pucch_top_eco,route,,,,,799,,,trial: e04's patch in a fence over the top region (scratch script); 8 iterations; 423 markers on routed nets or new cells (M2 shorts against 1.0 wires over the new cells); stopped
+e05,07bb7ad,pucch_top_eco,route,-0.150,-9.085,0.002,,0,72433.4,28912,fence placement and 1693 neighbour nets laid out again with the 2552 changed ones; 17 iterations in 55 min; 138 clock-spacing markers on untouched nets
+e05,37ca991,pucch_top_eco,repair,0.024,,0.002,,0,,,repair_eco.tcl of 37ca991 without its case-analysis lines; held start nets instead of cells; 34 buffers in 13 nets on estimates; repair route of 182 nets clean (139 markers on untouched nets); retime on the final views made no edit (+23.3 ps)
+e05,07bb7ad,pucch_top_eco,signoff,,,,,,,,first ECO layout (route of 07bb7ad and the repair above) from a copy without --record: frozen equiv routing lvs ir pass; electrical (slew 867 ps) slack (shift hold -9.9 ps FF) clocks (clock-pin slew 76.8 ps TT) fail
