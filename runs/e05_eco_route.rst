@@ -117,7 +117,7 @@ Fixes, in the scripts for the next build:
 - After each repair a session in shift (`eco/hold_shift_eco.tcl`) puts a buffer in front of every scan hop of the patch below the 10 ps hold margin, one a round. The resizer's own hold repair gave up at the first endpoint that it may not touch (a 1.0 path at +1.6 ps). On this layout's repair it added 31 buffers and took the worst shift hold from -9.9 ps to +1.6 ps, that 1.0 path.
 - After the fence placement, each new flop moves to the nearest leaf of its tree with at most 11 sinks, the fullest leaf that the start keeps. In a trial of the netlist stage 179 of 186 new flops moved, and the median distance to the leaf buffer fell from 26.2 to 6.3 um (largest 56.6 um, unchanged). Its changed nets rose from 2,552 to 2,606.
 
-These fixes change the netlist stage, so the next build lays out the ECO again from the start. None of them has been through the route and sign-off yet.
+These fixes change the netlist stage, so the ECO was laid out again from the start at 444c11c. Its route of 4,261 nets again left no marker of its own (138 on untouched nets, 46 neighbours moved), with setup -144 ps before the repair. An own timing session at TT on that route's extraction (every CLK pin of the top, `slew_max`) gives 0 of 3,303 clock pins over 60 ps, worst 30.1 ps at `south_cmd_valid[7]_reg/CLK`. The same session on the first layout gives 19 pins over and 76.8 ps, as sign-off did. The repair of this build (44 buffers in 18 nets, setup +24.1 ps on estimates) left one pin 0.66 ps over the slew limit on its estimates. It ran before the shift-hold session joined the repair stage, so the next build repairs again from this route. None of the three fixes has been through sign-off yet.
 
 Time
 ----

@@ -25,7 +25,7 @@ Release 1.1 is not signed off. The ECO has a complete layout (run e05): the patc
 | slack | shift hold -9.9 ps at FF into `south_cmd_valid[7]_reg/SI` | a shift-mode session buffers the patch's scan hops (`eco/hold_shift_eco.tcl`) |
 | clocks | clock-pin slew 76.8 ps at TT on 19 pins | new flops move to the nearest leaf with at most 11 sinks after the fence placement |
 
-Each fix was tried on that layout's stages (e05) but has not been through a route and sign-off. The next build lays out the ECO again from its netlist stage, then one full build is signed off with `--record`, and the release run follows. Release 1.0 stays the signed-off release, and `make -j 3 signoff-1.0` builds it.
+Each fix was tried on that layout's stages (e05), and the clock fix on a new route of the ECO (no clock pin over 60 ps at TT in an own timing session, worst 30.1 ps), but none has been through sign-off. The next build lays out the ECO again from its netlist stage, then one full build is signed off with `--record`, and the release run follows. Release 1.0 stays the signed-off release, and `make -j 3 signoff-1.0` builds it.
 
 ## Release 1.0
 
