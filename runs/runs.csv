@@ -69,4 +69,4 @@ e05,07bb7ad,pucch_top_eco,route,-0.150,-9.085,0.002,,0,72433.4,28912,fence place
 e05,37ca991,pucch_top_eco,repair,0.024,,0.002,,0,,,repair_eco.tcl of 37ca991 without its case-analysis lines; held start nets instead of cells; 34 buffers in 13 nets on estimates; repair route of 182 nets clean (139 markers on untouched nets); retime on the final views made no edit (+23.3 ps)
 e05,07bb7ad,pucch_top_eco,signoff,,,,,,,,first ECO layout (route of 07bb7ad and the repair above) from a copy without --record: frozen equiv routing lvs ir pass; electrical (slew 867 ps) slack (shift hold -9.9 ps FF) clocks (clock-pin slew 76.8 ps TT) fail
 e05,444c11c,pucch_top_eco,route,-0.144,-6.524,0.002,,0,,,netlist stage with new flops on the nearest leaf (at most 11 sinks); 4261 nets; 138 clock-spacing markers on untouched nets; own TT session: 0 of 3303 clock pins over 60 ps (worst 30.1 ps)
-c12,e0bbb84,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 31 min beside the ECO's second layout (ci-eco: lock not applicable; design 14/14; bench and mutants pass)
+c12,e0bbb84,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 31 min beside the ECO's second layout (ci-eco: lock not applicable; design and bench pass)
