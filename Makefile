@@ -235,13 +235,11 @@ signoff-1.0: signoff-head signoff-top signoff-checks
 	@failed="$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
-# Release 1.1: the partition as in 1.0, the top as the ECO of its 1.0 layout
-# (eco/eco.mk), and the project's checks on the ECO's netlists.
-.PHONY: signoff-1.0 signoff-eco-checks
-signoff-eco-checks: eco-views
-	@mkdir -p build/signoff; rm -f build/signoff/own-checks-eco.failed
-	$(MAKE) eco-checks || touch build/signoff/own-checks-eco.failed
-signoff: signoff-head signoff-eco signoff-eco-checks
+# Release 1.1: the partition as in 1.0, the top as the ECO of its 1.0 layout,
+# the ECO's views, and the project's checks on the ECO's netlists (the last
+# three in eco/eco.mk).
+.PHONY: signoff-1.0
+signoff: signoff-head signoff-eco signoff-eco-checks eco-views
 	@failed="$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 

@@ -414,11 +414,11 @@ Points to note in these views:
 Release 1.1 (in work)
 ---------------------
 
-Release 1.1 corrects the sequencer at the top (interface note, Slot numbers and Correlation buffer; design review, R22 to R24). The chip sees the same strip with the same outline, pins, bumps, partitions and clock tree, and the same behaviour at every port while no head misses a slot. Its first complete layout (run e05) failed three sign-off checks, which the ECO's scripts now address, so it is not released and every view below is still release 1.0's. What will change for the chip team:
+Release 1.1 corrects the sequencer at the top (interface note, Slot numbers and Correlation buffer; design review, R22 to R24). The chip sees the same strip with the same outline, pins, bumps, partitions and clock tree, and the same behaviour at every port while no head misses a slot. Its build of run e06 passes the sign-off command (SIGNOFF PASS with `--record`, 30 checks), but the release run from a clean checkout is still to come, so it is not released and every view below is still release 1.0's. What will change for the chip team:
 
 - The partition `pucch_head` is the 1.0 layout, and its views are unchanged (SHA-256 in run record e03 and in the release run's record).
-- The top's netlist, SPEF, GDS and timing models are those of the ECO in `build/pucch_top_eco`, and `make eco-views` writes them in `build/pucch_top_eco/views`. The LEF keeps the pins of 1.0.
-- The top's four scan chains take the new flops: 798, 798, 797 and 797 flops after the netlist patch (762, 761, 762 and 762 in 1.0). The partition chains are unchanged, so a full shift still takes 1,150 cycles. In shift, the patch's scan hops that miss the hold margin get a buffer each (31 on the first layout, run e05).
+- The top's netlist, SPEF, GDS and timing models are those of the ECO in `build/pucch_top_eco`, and `make eco-views` writes them in `build/pucch_top_eco/views`, one corner a session as in 1.0. In run e06 they passed all 14 checks of the views. The LEF keeps the pins of 1.0. The top's worst setup and hold at its ports and inside are those of 1.0 within 0.2 ps (setup +23.3 ps at SS, hold +4.1 ps at FF, both on 1.0 paths).
+- The top's four scan chains take the new flops: 798, 798, 797 and 797 flops after the netlist patch (762, 761, 762 and 762 in 1.0). The partition chains are unchanged, so a full shift still takes 1,150 cycles. In shift, the patch's scan hops that miss the hold margin get a buffer each (35 in run e06). The scan shift simulation of all 20 outputs of the strip passes on the ECO's netlists (run e06), the top's four chains at 798, 798, 797 and 797 cycles.
 - The new flops hang on existing leaves of the top's register tree, at most 11 sinks a leaf as in 1.0, so the tree keeps the buffers and places of 1.0, less one leaf buffer whose every flop the patch removed.
 - The top's GDS defines each standard cell once. In 1.0 it held every cell that both levels use twice.
 - Release notes of 1.1: slots that a head missed no longer confuse the sequencer. Up to 16 slots can be open at once, each is searched in order with its own reports, a late report is ignored, and a release reaches only the heads that hold the slot. A search command leaves one cycle later than in 1.0, which adds one cycle per block to a slot's search (62,312 against 62,304 cycles of `slot_cycles` in the bench).

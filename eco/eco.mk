@@ -1,4 +1,4 @@
-.PHONY: ci-eco eco-src eco-synth eco-netlist eco-except eco-route eco-repair eco-final eco-gds eco-views eco-checks eco signoff-eco function-eco coverage-eco clean-eco
+.PHONY: ci-eco eco-src eco-synth eco-netlist eco-except eco-route eco-repair eco-final eco-gds eco-views eco-checks eco eco-picture signoff-eco signoff-eco-checks function-eco coverage-eco clean-eco
 
 # RELEASE 1.1 ECO
 # The fix is laid out on the routed 1.0 top, which the unchanged flow builds in
@@ -165,6 +165,14 @@ $(ECO)/final.png: $(ECO)/final.odb flow/image.tcl
 
 eco: $(ECO)/final.gds $(ECO)/pucch_top.lef $(ECO)/final.png
 
+# The README's pictures of the ECO: the routed strip, and the top region cut
+# from the same drawing (its columns 2,900 to 4,300 of 7,200).
+eco-picture: doc/img/pucch_top_eco_routed.png doc/img/pucch_top_eco_region.png
+doc/img/pucch_top_eco_routed.png: $(ECO)/final.png
+	convert $< -resize 1400x -colors 64 -strip $@
+doc/img/pucch_top_eco_region.png: $(ECO)/final.png
+	convert $< -crop 1400x1551+2900+0 +repage -resize 700x -colors 64 -strip $@
+
 # VIEWS
 # The hand-off views of release 1.1 as views.mk makes them, with the ECO's
 # database as the top, in a folder of their own.
@@ -189,11 +197,19 @@ $(ECO)/frozen_except.toml: $(ECO)/removed.txt $(ECO)/added.txt eco/frozen_except
 	mv $@.new $@
 
 # SIGN-OFF
-# After the partition's, since the check levels reads its verdict.
-signoff-eco: eco-views eco-except signoff-head
+# After the partition's, since the check levels reads its verdict. It reads the
+# ECO's database and stream and the partition's views, not the ECO's views.
+signoff-eco: $(ECO)/final.gds eco-except signoff-head
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_top_eco.failed
 	signoff run signoff/pucch_top_eco.toml --out build/signoff/pucch_top_eco -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) \
 	  || touch build/signoff/pucch_top_eco.failed
+
+# The project's checks start from the ECO's stream too, beside the sign-off
+# run and the views, and run side by side in a make of their own.
+ECO_CHECK_JOBS ?= 3
+signoff-eco-checks: $(ECO)/final.gds
+	@mkdir -p build/signoff; rm -f build/signoff/own-checks-eco.failed
+	$(MAKE) -j $(ECO_CHECK_JOBS) eco-checks || touch build/signoff/own-checks-eco.failed
 
 # CI runs the configuration's lock, design and bench checks; mutants and
 # coverage come with its full sign-off.

@@ -28,3 +28,18 @@ pucch_top,setup_slack_ns,0.021215
 pucch_top,synth_cells,17770
 pucch_top,timed_endpoints,17218
 pucch_top,wire_length_um,220372
+pucch_top_eco,bench_slot_cycles,62312
+pucch_top_eco,cell_area_um2,3152.69
+pucch_top_eco,core_area_um2,97516.8
+pucch_top_eco,die_area_um2,97902
+pucch_top_eco,die_aspect,5.00501
+pucch_top_eco,excepted_endpoints,7620
+pucch_top_eco,exceptions,17
+pucch_top_eco,hold_slack_ns,0.004108
+pucch_top_eco,max_delays_ns,33.0345
+pucch_top_eco,period_ns,1
+pucch_top_eco,power_mw,128.6
+pucch_top_eco,setup_slack_ns,0.023268
+pucch_top_eco,synth_cells,18431
+pucch_top_eco,timed_endpoints,17934
+pucch_top_eco,wire_length_um,232679

@@ -1,0 +1,157 @@
+e06: the 1.1 ECO passes sign-off
+================================
+
+The ECO stages of `eco/eco.mk` ran with `make eco-views` (8 threads) at commit 34e1292 in the `build/` of run e05. That build already held the netlist patch and the first route from the scripts of 444c11c, whose content 34e1292 keeps, so the route's stamp matched and make started at the repair. The repair, its shift-hold session, the repair's route, the retime on the partition's final views, fill, stream, LEF and views then ran with all three fixes of e05. The sign-off command ran on the result with `--record`:
+
+::
+
+   signoff run signoff/pucch_top_eco.toml --out build/signoff/pucch_top_eco -j 6 --record
+
+`make eco-checks` ran the project's own checks on the ECO's netlists alongside it.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+     - minutes
+   * - netlist patch, first route (kept from e05)
+     - 2,071 cells added, 925 removed; 4,261 nets routed, 0 markers of their own, 138 clock-spacing markers on untouched nets; setup -143.6 ps
+     - (5 and 55 in e05)
+   * - repair, without the case analysis on `test_mode` and `scan_en`
+     - 320 slew and capacitance violations before; 44 buffers, 2 cells resized, 2 widened start cells restored; setup +24.1 ps and hold +1.8 ps on estimates
+     - 4
+   * - shift-hold session after the repair
+     - 35 buffers before the patch's scan hops, worst shift hold +1.8 ps (a 1.0 path)
+     - 2
+   * - repair's route
+     - 392 nets (63 repaired, the shift-hold nets and their neighbours), 0 markers of their own, 140 on untouched nets, 4 neighbours moved
+     - 36
+   * - retime on the partition's final views, its shift-hold session and route
+     - no edit: setup +23.3 ps, hold +1.8 ps, 0 slew and capacitance violations, 0 buffers
+     - 4
+   * - fill, stream, GDS check, LEF
+     - one top cell, 223 structures, 376 cells each defined once and equal to their source
+     - 4
+   * - views and their 14 checks
+     - all pass
+     - 13
+   * - sign-off (6 jobs)
+     - SIGNOFF PASS
+     - 70
+
+The two markers that the repair's route adds on untouched nets are of the same clock-spacing class as the other 138. Sign-off's `routing` found 0 rule violations, 0 shorts and 0 opens on the routed database, with the note that nets with a non-default rule were held to the LEF's spacing.
+
+Sign-off
+--------
+
+::
+
+   SIGNOFF PASS pucch_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+`record` is not applicable in a run that writes the figures: the run wrote 15 rows of `pucch_top_eco` to `runs/signoff.csv`. `levels` read the partition's verdict (PASS) in `build/signoff/pucch_head/report.json`, from the partition's sign-off of the r05 build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 top (r05)
+     - first ECO layout (e05)
+     - this build
+   * - setup at SS (func)
+     - +23.1 ps
+     - +23.3 ps
+     - +23.3 ps
+   * - hold at FF (func)
+     - +4.3 ps
+     - +4.1 ps
+     - +4.1 ps
+   * - hold in shift, worst corner
+     - +4.3 ps (FF)
+     - -9.9 ps (FF)
+     - +4.1 ps (FF, the func path above)
+   * - slew at SS (limit 320 ps)
+     - pass
+     - 867 ps, 96 pins over
+     - 316.3 ps, 0 pins over
+   * - clock-pin slew at TT (limit 60 ps)
+     - pass
+     - 76.8 ps, 19 of 3,303 pins over
+     - 30.1 ps, 0 of 3,303 pins over
+   * - cells added, removed, resized, moved (goal)
+     - 
+     - 2,105 (2,600), 925 (1,000), 0, 0
+     - 2,150 (2,600), 925 (1,000), 0, 0
+   * - nets rerouted (goal)
+     - 
+     - 5,187 (10,400)
+     - 5,270 (10,400)
+   * - `frozen`: outline, ports, pins, pin order, placement, clock tree
+     - 
+     - pass
+     - pass, 0 changes outside the except list (925 placement and 230 clock-tree entries), 0 entries that match no change
+   * - equivalence with the synthesis of the patched RTL
+     - 
+     - pass
+     - pass: 72 outputs, 3,303 registers' next states, clocks and resets, 761 macro inputs
+   * - power, workload at TT
+     - 128.3 mW
+     - 128.6 mW
+     - 128.6 mW
+   * - static drop VDD, VSS (limit 1.8%)
+     - 1.019% (VSS)
+     - 0.814%, 1.020%
+     - 0.814%, 1.020% (VSS 7.14 mV at `u_head1`)
+   * - mutants caught, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - line and branch coverage
+     - 99.79%, 99.66%
+     - 99.80%, 99.66%
+     - 99.80% (1,980 of 1,984), 99.66% (880 of 883)
+   * - bench, gate-level simulation
+     - pass
+     - pass
+     - 20 of 20 and 24 of 24 items
+   * - `drc`, `lvs`
+     - pass
+     - pass
+     - pass; the deck ran on 196 of the die's 980 windows, as the command draws them
+
+Worst paths of this run, as sign-off reports them:
+
+::
+
+   setup  func  SS  +0.023268 ns  u_rpt_tx.rpt_skid_valid_reg/QN -> rpt_data[6]_reg/D
+   hold   func  FF  +0.004108 ns  det_rpt_word[56]_reg/QN -> u_rpt_queue.u_sram.u_mem/wd_in[56]
+   hold   shift FF  +0.004108 ns  det_rpt_word[56]_reg/QN -> u_rpt_queue.u_sram.u_mem/wd_in[56]
+   hold   shift TT  +0.016319 ns  north_offset[10]_reg/QN -> north_energy[35]_reg/SI
+   hold   func  SS  +0.034351 ns  u_bist_link.u_mask_sync.meta[3]_reg/QN -> u_bist_link.mask_sync[3]_reg/D
+   slew   func  SS  0.3163 ns     eco_cell_3951/Y (at most 0.32)
+
+Both worst setup and hold paths are 1.0 paths that the ECO does not touch. The worst slew is 3.7 ps inside the limit, at the inverter after the new register `seq_cmd_valid[1]_reg`, which drives the `seq_cmd_valid` input of a partition; that is the thinnest margin of this layout.
+
+Own checks on the ECO's netlists
+--------------------------------
+
+`make eco-checks` (reports in `build/checks_eco`) ran on `build/pucch_top_eco/final.odb` and `final.v` with the partition of the r05 build:
+
+- Floorplan of both levels: the top matches the plan, four chains of 798, 798, 797 and 797 flops, threshold mix of 21,759 cells LVT 27.1%, RVT 61.5%, SLVT 11.4%.
+- Flat timing within 10 ps of the top's own: func SS setup +27.0 ps, func FF hold +15.6 ps, shift FF hold +12.9 ps at the top's own paths, flat equal.
+- IR maps of the four placements at the plan's 160 mW: worst `u_head3` VDD 1.615% (2.019% at 1.25 times), partition share 0.562%; PASS.
+- Scan shift: 8 of 8 partition chains, the cut chain failing at its own output alone as it must, and 20 of 20 outputs of the strip, the top's four chains at 798, 798, 797 and 797 cycles.
+- Four-state simulation of the RTL and of the routed netlists: 2 of 2 runs each.
+- BIST of all 19 macros through the TAP on the routed netlists: 10 of 10 runs read the expected status, and the run with a wrong expected status fails on the read of MBIST_STATUS, as it must.
+
+`make eco-checks` ran its checks one after another and took 124 min (09:24 to 11:19 for the ten BIST runs, and the wrong-status run to 11:28), beside the sign-off run and, from 10:57, a second sign-off run (below).
+
+What stays open
+---------------
+
+- Release 1.1 needs the release run: one `make signoff` from a clean checkout with `SIGNOFF_FLAGS=--release`, about 5 h 50 min (run e04's plan), which has to start at the top of a session.
+- The bench runs took 111 s in all in this sign-off, beside `make eco-checks`; the command asks for 40 s. The check passes.
+- 140 clock-spacing markers of the detailed router stay on nets that the ECO did not route, as in e04 and e05.

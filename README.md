@@ -17,15 +17,43 @@ Release 1.1 mends a functional fault of the top's sequencer that release 1.0 lef
 - The bench runs `backpressure` and `outage` carry the three cases as new phases. With the 1.0 RTL they fail, and with the patch all 12 runs pass (run record `runs/e03_slot_tracking.rst`).
 - The top is an ECO of its 1.0 routed database (`eco/eco.mk`): synthesis of the patched RTL, the changed registers' cones copied in and dead gates removed, new cells placed with every start cell locked, only changed nets routed, repair of what the change broke, fill and a stream that writes each cell once. Its sign-off configuration is `signoff/pucch_top_eco.toml`, with the same limits and a `[frozen]` table whose start is the 1.0 top's routed database.
 
-Release 1.1 is not signed off. The ECO has a complete layout (run e05): the patch's 2,071 cells go in a fence over the top region, and each route also lays out again the untouched nets whose M1 or M2 wiring lies over the new cells, which the router could not move. The route of 4,245 nets then left no marker of its own (138 clock-spacing markers on untouched nets, the class that e04 found), and the repair, its route, fill, stream and views followed. The sign-off command on that layout, run from a copy without `--record`, passed `frozen` with the generated except list, `equiv`, `routing`, `lvs`, `ir` and the other checks named in e05, and failed three:
+The ECO's build of commit 34e1292 passes the sign-off command (run e06, record `runs/e06_eco_signoff.rst`): `signoff run signoff/pucch_top_eco.toml --record` gave **SIGNOFF PASS** with 30 checks, and its 15 figures are the `pucch_top_eco` rows of `runs/signoff.csv`. That is not the release: release 1.1 still needs one `make signoff` from a clean checkout with the release bars.
 
-| check | first layout (e05) | fix in the scripts |
+![routed top after the ECO](doc/img/pucch_top_eco_routed.png)
+
+The top after the ECO (run e06), drawn as the 1.0 picture above; the patch's cells and wires lie over the top region between the SRAMs, and its nets reach the south channel. The top region alone:
+
+![top region after the ECO](doc/img/pucch_top_eco_region.png)
+
+| figure (sign-off, run e06 at 34e1292) | 1.0 top (r05, f142333) | 1.1 ECO |
 |---|---|---|
-| electrical | 96 pins over 320 ps at SS, worst 867 ps on the patch's `test_mode` loads | design repair without the case analysis on `test_mode` and `scan_en` |
-| slack | shift hold -9.9 ps at FF into `south_cmd_valid[7]_reg/SI` | a shift-mode session buffers the patch's scan hops (`eco/hold_shift_eco.tcl`) |
-| clocks | clock-pin slew 76.8 ps at TT on 19 pins | new flops move to the nearest leaf with at most 11 sinks after the fence placement |
+| `frozen`: outline, ports, pins, pin order, placement, clock tree | | pass, 0 changes outside the except list (925 placement and 230 clock-tree entries) |
+| cells added, removed, resized, moved (goal) | | 2,150 (2,600), 925 (1,000), 0, 0 |
+| nets rerouted (goal) | | 5,270 (10,400) |
+| equivalence with the synthesis of the patched RTL | | 72 outputs, 3,303 registers, 761 macro inputs proved |
+| setup, func SS | +23.1 ps | +23.3 ps |
+| hold, func FF | +4.3 ps | +4.1 ps |
+| hold, shift (worst corner) | +4.3 ps | +4.1 ps (FF) |
+| slew at SS (at most 320 ps) | pass | 316.3 ps, 0 pins over |
+| clock-pin slew at TT (at most 60 ps) | pass | 30.1 ps, 0 of 3,303 pins over |
+| power, workload at TT | 128.3 mW | 128.6 mW |
+| static drop (at most 1.8%) | 1.019% (VSS) | 1.020% (VSS), VDD 0.814% |
+| mutants caught, all and control | 26 of 30, 18 of 20 | 26 of 30, 17 of 20 |
+| `slot_cycles` (at most 71,400) | 62,304 | 62,312 |
 
-Each fix was tried on that layout's stages (e05), and the clock fix on a new route of the ECO (no clock pin over 60 ps at TT in an own timing session, worst 30.1 ps), but none has been through sign-off. The next build lays out the ECO again from its netlist stage, then one full build is signed off with `--record`, and the release run follows. Release 1.0 stays the signed-off release, and `make -j 3 signoff-1.0` builds it.
+Worst paths of the top before (r04 and r05) and after the ECO (e06), in sign-off:
+
+```
+1.0  setup func  SS +0.0231 ns  u_rpt_tx.rpt_skid_valid_reg -> rpt_data[6]_reg/D
+1.0  hold  func  FF +0.0043 ns  det_rpt_word[56]_reg -> u_rpt_queue.u_sram.u_mem/wd_in[56]
+1.1  setup func  SS +0.0233 ns  u_rpt_tx.rpt_skid_valid_reg -> rpt_data[6]_reg/D
+1.1  hold  func  FF +0.0041 ns  det_rpt_word[56]_reg -> u_rpt_queue.u_sram.u_mem/wd_in[56]
+1.1  hold  shift TT +0.0163 ns  north_offset[10]_reg -> north_energy[35]_reg/SI
+```
+
+Both worst paths are 1.0 paths that the ECO leaves alone. The ECO's thinnest margin is a slew of 316.3 ps at SS, against 320, at the inverter after a new `seq_cmd_valid` register that drives a partition's input. The project's checks on the ECO's netlists (`make eco-checks`) passed beside the sign-off run: floorplan and chains (798, 798, 797 and 797 flops), flat timing, the IR maps of the four placements (worst `u_head3` VDD 1.615%, 2.019% at 1.25 times), scan shift of all 20 outputs, four-state simulation, and BIST of all 19 macros through the TAP (10 of 10 runs; the run with a wrong expected status fails as it must).
+
+The first layout's three failed checks (run e05) each had a fix in the scripts, and this build passes them: `electrical` (the design repair now runs without the case analysis on `test_mode` and `scan_en`), `slack` (a shift-mode session buffers the patch's scan hops, 35 buffers) and `clocks` (new flops move to the nearest leaf with at most 11 sinks). Release 1.0 stays the signed-off release until the release run passes, and `make -j 3 signoff-1.0` builds it.
 
 ## Release 1.0
 
@@ -99,7 +127,7 @@ top       hold  shift TT +0.0179 ns  u_mbist.mismatch[67]_reg -> u_mbist.mismatc
 
 - The ECO stage costs one full detailed route when it edits anything, about 1.5 to 1.8 hours for the partition, and the partition's ECO is due in every run (shift hold -20.4 ps after the detailed route in r04).
 - The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (93 s in r04's partition sign-off and 102 s in the top's second run, beside other runs; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
-- Release 1.0's sequencer faults R22 to R24 (a late report counting for slot n + 4, more than four open slots, a release reaching a head that missed the slot) stay in 1.0 and are fixed by release 1.1, which is not signed off yet. Still to do for 1.1: a build of the ECO with the three fixes of run e05 that passes the sign-off command, one such build signed off with `--record` and its rows in `runs/signoff.csv`, and the release run of one `make signoff` from a clean checkout, planned at about 5 h 50 min (run e04).
+- Release 1.0's sequencer faults R22 to R24 (a late report counting for slot n + 4, more than four open slots, a release reaching a head that missed the slot) stay in 1.0 and are fixed by release 1.1, which is not signed off yet. The ECO's build passes the sign-off command with `--record` (run e06, rows in `runs/signoff.csv`). Still to do for 1.1: the release run of one `make signoff` from a clean checkout with the release bars, planned at about 5 h 50 min (run e04), which has to start at the top of a session.
 - The top's GDS of 1.0 holds every standard cell that both levels use twice, with identical shapes (run v01). The 1.1 stream (`eco/gds_eco.py`) writes each cell once, and `eco/check_gds_cells.py` fails on the 1.0 GDS and passes on the re-streamed 1.0 layout.
 - Mutant survivor 90 of the 1.1 top is in the new code and cannot change an output: a k-induction proof of the sequencer against it passed (run e03). It was run in a scratch folder and is not in the repository.
 - Mutant survivors: 101 in `head_frame` (not reached by any run) and, at the top, 102 and 104, argued unable to change an output (run m01).
