@@ -149,9 +149,46 @@ Own checks on the ECO's netlists
 
 `make eco-checks` ran its checks one after another and took 124 min (09:24 to 11:19 for the ten BIST runs, and the wrong-status run to 11:28), beside the sign-off run and, from 10:57, a second sign-off run (below).
 
+Release bars on the same build
+------------------------------
+
+To find anything that only the release bars judge before the release run, the command ran a second time on the same build, with `--release` and 10 jobs, from 10:57 (stopped once and started again at 11:03 with 10 jobs in place of 6) to 11:50, beside `make eco-checks` until 11:28:
+
+::
+
+   signoff run signoff/pucch_top_eco.toml --out build/signoff/pucch_top_eco_release -j 10 --release
+   SIGNOFF PASS pucch_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+`record` passed its 17 items against the rows that the first run wrote, with the same figures to the last digit. The run took 47 min, against 70 min with 6 jobs; `drc` ended at 2,781 s against 4,085 s, and `mutants` at 2,837 s against 4,200 s.
+
+Plan of the release run
+-----------------------
+
+Run r05's timeline of release 1.0 and this run's stage times give the plan of one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release signoff` from a clean checkout. The ECO's chain is the critical path, since the top's 1.0 layout waits for the partition's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - planned start and end
+   * - partition, synthesis to the end of its ECO, views (r05)
+     - 0:00 to 3:47
+   * - top 1.0, floorplan to detailed route on the partition's routed views (r05)
+     - 2:16 to 2:56
+   * - ECO netlist patch, first route, repair and shift hold, repair's route (e05, e06)
+     - 2:56 to about 4:38
+   * - partition sign-off (`-j 4`, r05)
+     - 3:47 to 4:38
+   * - retime on the partition's final views, fill, stream and GDS check (e06)
+     - 4:38 to about 4:46
+   * - ECO sign-off (`-j 10`), ECO views, and the project's checks side by side (`ECO_CHECK_JOBS` = 3)
+     - 4:46 to about 5:35
+
+Before this run, `make signoff` started the ECO's sign-off and its checks only after the ECO's views (13 min), and ran the checks one after another (73 min in r05, 124 min here beside two sign-off runs); that plan ended near 6 h 15 min. Both now start from the ECO's stream, the views run beside them, and the checks run three at a time.
+
 What stays open
 ---------------
 
-- Release 1.1 needs the release run: one `make signoff` from a clean checkout with `SIGNOFF_FLAGS=--release`, about 5 h 50 min (run e04's plan), which has to start at the top of a session.
+- Release 1.1 needs the release run: one `make signoff` from a clean checkout with `SIGNOFF_FLAGS=--release`, planned above at about 5 h 35 min, which has to start at the top of a session.
 - The bench runs took 111 s in all in this sign-off, beside `make eco-checks`; the command asks for 40 s. The check passes.
 - 140 clock-spacing markers of the detailed router stay on nets that the ECO did not route, as in e04 and e05.

@@ -17,7 +17,7 @@ Release 1.1 mends a functional fault of the top's sequencer that release 1.0 lef
 - The bench runs `backpressure` and `outage` carry the three cases as new phases. With the 1.0 RTL they fail, and with the patch all 12 runs pass (run record `runs/e03_slot_tracking.rst`).
 - The top is an ECO of its 1.0 routed database (`eco/eco.mk`): synthesis of the patched RTL, the changed registers' cones copied in and dead gates removed, new cells placed with every start cell locked, only changed nets routed, repair of what the change broke, fill and a stream that writes each cell once. Its sign-off configuration is `signoff/pucch_top_eco.toml`, with the same limits and a `[frozen]` table whose start is the 1.0 top's routed database.
 
-The ECO's build of commit 34e1292 passes the sign-off command (run e06, record `runs/e06_eco_signoff.rst`): `signoff run signoff/pucch_top_eco.toml --record` gave **SIGNOFF PASS** with 30 checks, and its 15 figures are the `pucch_top_eco` rows of `runs/signoff.csv`. That is not the release: release 1.1 still needs one `make signoff` from a clean checkout with the release bars.
+The ECO's build of commit 34e1292 passes the sign-off command (run e06, record `runs/e06_eco_signoff.rst`): `signoff run signoff/pucch_top_eco.toml --record` gave **SIGNOFF PASS** with 30 checks, and its 15 figures are the `pucch_top_eco` rows of `runs/signoff.csv`. Run again on the same build with `--release`, the command gave SIGNOFF PASS with 31 checks, `record` among them. That is not the release: release 1.1 still needs one `make signoff` from a clean checkout with the release bars.
 
 ![routed top after the ECO](doc/img/pucch_top_eco_routed.png)
 
@@ -127,7 +127,7 @@ top       hold  shift TT +0.0179 ns  u_mbist.mismatch[67]_reg -> u_mbist.mismatc
 
 - The ECO stage costs one full detailed route when it edits anything, about 1.5 to 1.8 hours for the partition, and the partition's ECO is due in every run (shift hold -20.4 ps after the detailed route in r04).
 - The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (93 s in r04's partition sign-off and 102 s in the top's second run, beside other runs; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
-- Release 1.0's sequencer faults R22 to R24 (a late report counting for slot n + 4, more than four open slots, a release reaching a head that missed the slot) stay in 1.0 and are fixed by release 1.1, which is not signed off yet. The ECO's build passes the sign-off command with `--record` (run e06, rows in `runs/signoff.csv`). Still to do for 1.1: the release run of one `make signoff` from a clean checkout with the release bars, planned at about 5 h 50 min (run e04), which has to start at the top of a session.
+- Release 1.0's sequencer faults R22 to R24 (a late report counting for slot n + 4, more than four open slots, a release reaching a head that missed the slot) stay in 1.0 and are fixed by release 1.1, which is not signed off yet. The ECO's build passes the sign-off command with `--record` (run e06, rows in `runs/signoff.csv`). Still to do for 1.1: the release run of one `make signoff` from a clean checkout with the release bars, planned at about 5 h 35 min with `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release signoff` (run e06), which has to start at the top of a session. The same build also passed the command with the release bars (`--release`, 31 checks, `record` among them), which is not the release run.
 - The top's GDS of 1.0 holds every standard cell that both levels use twice, with identical shapes (run v01). The 1.1 stream (`eco/gds_eco.py`) writes each cell once, and `eco/check_gds_cells.py` fails on the 1.0 GDS and passes on the re-streamed 1.0 layout.
 - Mutant survivor 90 of the 1.1 top is in the new code and cannot change an output: a k-induction proof of the sequencer against it passed (run e03). It was run in a scratch folder and is not in the repository.
 - Mutant survivors: 101 in `head_frame` (not reached by any run) and, at the top, 102 and 104, argued unable to change an output (run m01).
@@ -152,7 +152,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | `make route-head`, `make route-top` | each level through clock tree, routing, the ECO of the last violations, fill and GDS, with its views and picture |
 | `make views` | the hand-off views of both levels in `build/views`, each read back and checked (`make check-views`) |
 | `make own-checks` | the project's checks on the routed databases: floorplan, flat timing, IR maps, scan shift, four-state simulation and memory BIST |
-| `make -j 3 signoff` | release 1.1: every level from RTL to GDS, the top's ECO on its 1.0 layout, the sign-off command on the partition and on the ECO's configuration, and the project's checks on the ECO's netlists (outside CI); the top's sign-off waits for the partition's verdict; `SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars |
+| `make -j 3 signoff` | release 1.1: every level from RTL to GDS, the top's ECO on its 1.0 layout, the sign-off command on the partition and on the ECO's configuration, and the project's checks on the ECO's netlists (outside CI); the top's sign-off waits for the partition's verdict, and the ECO's sign-off, views and checks start together from its stream; `SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars |
 | `make -j 3 signoff-1.0` | release 1.0 as it was signed off: both levels, the sign-off command on `pucch_head` and `pucch_top`, and the project's checks on the 1.0 databases |
 | `make eco`, `make eco-views` | the top's ECO into `build/pucch_top_eco`, and its hand-off views |
 | `make function-eco`, `make coverage-eco` | bench and mutants, and coverage, of the 1.1 top's configuration |
