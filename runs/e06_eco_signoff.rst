@@ -186,6 +186,8 @@ Run r05's timeline of release 1.0 and this run's stage times give the plan of on
 
 Before this run, `make signoff` started the ECO's sign-off and its checks only after the ECO's views (13 min), and ran the checks one after another (73 min in r05, 124 min here beside two sign-off runs); that plan ended near 6 h 15 min. Both now start from the ECO's stream, the views run beside them, and the checks run three at a time.
 
+`make signoff-eco-checks ECO_CHECK_JOBS=3` on this build then ran the scan shift, four-state and BIST simulations three at a time from 11:51 to 12:31 (41 min, beside CI run c13), all passing; the flat timing and the IR maps kept their stamps and did not run again. The ten BIST runs are the longest part.
+
 What stays open
 ---------------
 

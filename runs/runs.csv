@@ -72,3 +72,5 @@ e05,444c11c,pucch_top_eco,route,-0.144,-6.524,0.002,,0,,,netlist stage with new 
 c12,e0bbb84,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 31 min beside the ECO's second layout (ci-eco: lock not applicable; design and bench pass)
 e06,34e1292,pucch_top_eco,repair,0.024,,0.002,,0,,,repair without case analysis on test_mode/scan_en: 44 buffers 2 resized; shift-hold session 35 buffers (worst shift hold +1.8 ps on a 1.0 path); repair route of 392 nets clean (140 markers on untouched nets); retime made no edit (+23.3 ps)
 e06,34e1292,pucch_top_eco,signoff,0.023,,0.004,,0,,,signoff run --record (6 jobs; 70 min): SIGNOFF PASS 30 checks; cells added 2150 removed 925 moved 0; nets rerouted 5270; slew 316.3 ps SS; clock-pin slew 30.1 ps TT; 128.6 mW; drop 1.020%; make eco-checks beside it
+e06,34e1292,pucch_top_eco,signoff,0.023,,0.004,,0,,,signoff run --release on the same build (10 jobs; 47 min): SIGNOFF PASS 31 checks; record 17 of 17 against the committed rows; not the release run
+c13,2b53758,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 28 min beside make signoff-eco-checks with 3 jobs (41 min)
