@@ -133,7 +133,7 @@ Worst paths of this run, as sign-off reports them:
    hold   func  SS  +0.034351 ns  u_bist_link.u_mask_sync.meta[3]_reg/QN -> u_bist_link.mask_sync[3]_reg/D
    slew   func  SS  0.3163 ns     eco_cell_3951/Y (at most 0.32)
 
-Both worst setup and hold paths are 1.0 paths that the ECO does not touch. The worst slew is 3.7 ps inside the limit, at the inverter after the new register `seq_cmd_valid[1]_reg`, which drives the `seq_cmd_valid` input of a partition; that is the thinnest margin of this layout.
+Both worst setup and hold paths run through 1.0 cells that the ECO keeps in place; their slack moved by 0.2 ps against 1.0, a change whose cause was not traced. The worst slew is 3.7 ps inside the limit, at the inverter after the new register `seq_cmd_valid[1]_reg`, which drives the `seq_cmd_valid` input of a partition; that is the thinnest margin of this layout.
 
 Own checks on the ECO's netlists
 --------------------------------
