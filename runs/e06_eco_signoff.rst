@@ -188,6 +188,8 @@ Before this run, `make signoff` started the ECO's sign-off and its checks only a
 
 `make signoff-eco-checks ECO_CHECK_JOBS=3` on this build then ran the scan shift, four-state and BIST simulations three at a time from 11:51 to 12:31 (41 min, beside CI run c13), all passing; the flat timing and the IR maps kept their stamps and did not run again. The ten BIST runs are the longest part.
 
+In the release run the views and the checks run as two makes at once. To see that they do not get in each other's way, the ECO's views and their checks were moved aside, and `make -j 3 signoff-eco-checks eco-views` ran from 12:34 to 13:11 on this build. It ended with status 0 and wrote no failure stamp. All 14 view checks passed, and so did the checks' simulations. The new views' checksums equal the first ones, except `pucch_top_ss.lib` and `pucch_top_tt.lib`. Those two hold the same lines in another order: the model writer put some `timing()` groups of a pin in a different order. A checksum of the top's timing models therefore differs between two builds of the same layout.
+
 What stays open
 ---------------
 
