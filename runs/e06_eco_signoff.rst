@@ -133,7 +133,14 @@ Worst paths of this run, as sign-off reports them:
    hold   func  SS  +0.034351 ns  u_bist_link.u_mask_sync.meta[3]_reg/QN -> u_bist_link.mask_sync[3]_reg/D
    slew   func  SS  0.3163 ns     eco_cell_3951/Y (at most 0.32)
 
-Both worst setup and hold paths run through 1.0 cells that the ECO keeps in place; their slack moved by 0.2 ps against 1.0, a change whose cause was not traced. The worst slew is 3.7 ps inside the limit, at the inverter after the new register `seq_cmd_valid[1]_reg`, which drives the `seq_cmd_valid` input of a partition; that is the thinnest margin of this layout.
+Both worst setup and hold paths run through 1.0 cells that the ECO keeps in place; their slack moved by 0.2 ps against 1.0. The cause was traced afterwards in the sign-off files of this run and of r05 (path reports at SS and FF, the SS extraction, and the start and final DEF of `frozen`):
+
+- On the setup path the data arrives 1.2 ps earlier (launch clock 1.0 ps, data path 0.2 ps) and the required time is 1.0 ps earlier (capture clock 0.9 ps, pessimism removal 0.1 ps), for +0.2 ps. Cell for cell the path is the same.
+- The clock arrives earlier because two nets of the east register chain (`clk_register_east_04282` and `clk_register_east_24284`, driven by `clk_register_east_04300` and `clk_register_east_24302`) load their drivers with 0.42 and 0.29 fF less. Their routes are the same, wire for wire, in the start and final DEF.
+- The first of them lost a coupling of 0.84 fF to `_01642_` (the `cfg_data[6]_reg` output), whose fan-out the ECO changed and whose route it moved (from M2 near x = 360.8 um to M3 and M2 near x = 370.5 um), and gained others. The change is therefore in the coupling of kept wires to wires that the ECO rerouted.
+- The hold path moved by 0.2 ps in the same way: the data arrives 0.1 ps earlier and the SRAM's clock 0.1 ps later, with changed loads on the column clock nets (`clk_column_04294` 7.18 to 7.02 fF).
+
+The worst slew is 3.7 ps inside the limit, at the inverter after the new register `seq_cmd_valid[1]_reg`, which drives the `seq_cmd_valid` input of a partition; that is the thinnest margin of this layout.
 
 Own checks on the ECO's netlists
 --------------------------------

@@ -51,7 +51,7 @@ Worst paths of the top before (r04 and r05) and after the ECO (e06), in sign-off
 1.1  hold  shift TT +0.0163 ns  north_offset[10]_reg -> north_energy[35]_reg/SI
 ```
 
-Both worst paths run through 1.0 cells that the ECO keeps in place; their slack moved by 0.2 ps, a change whose cause was not traced. The ECO's thinnest margin is a slew of 316.3 ps at SS, against 320, at the inverter after a new `seq_cmd_valid` register that drives a partition's input. The project's checks on the ECO's netlists (`make eco-checks`) passed beside the sign-off run: floorplan and chains (798, 798, 797 and 797 flops), flat timing, the IR maps of the four placements (worst `u_head3` VDD 1.615%, 2.019% at 1.25 times), scan shift of all 20 outputs, four-state simulation, and BIST of all 19 macros through the TAP (10 of 10 runs; the run with a wrong expected status fails as it must).
+Both worst paths run through 1.0 cells that the ECO keeps in place; their slack moved by 0.2 ps. The cause was traced in the sign-off files of e06 and r05: the routes of the paths' nets are unchanged, and kept clock-tree wires couple less to neighbouring signal wires that the ECO rerouted (0.42 fF less on one net of the east register chain), so the launch and capture clocks arrive about 1 ps earlier (run record e06). The ECO's thinnest margin is a slew of 316.3 ps at SS, against 320, at the inverter after a new `seq_cmd_valid` register that drives a partition's input. The project's checks on the ECO's netlists (`make eco-checks`) passed beside the sign-off run: floorplan and chains (798, 798, 797 and 797 flops), flat timing, the IR maps of the four placements (worst `u_head3` VDD 1.615%, 2.019% at 1.25 times), scan shift of all 20 outputs, four-state simulation, and BIST of all 19 macros through the TAP (10 of 10 runs; the run with a wrong expected status fails as it must).
 
 The first layout's three failed checks (run e05) each had a fix in the scripts, and this build passes them: `electrical` (the design repair now runs without the case analysis on `test_mode` and `scan_en`), `slack` (a shift-mode session buffers the patch's scan hops, 35 buffers) and `clocks` (new flops move to the nearest leaf with at most 11 sinks). Release 1.0 stays the signed-off release until the release run passes, and `make -j 3 signoff-1.0` builds it.
 
