@@ -411,13 +411,13 @@ Points to note in these views:
      - each SDC on the hand-off netlist and SPEF at SS and FF in sta
      - all four repeat the setup and hold WNS, TNS and endpoint count of the level's own SDC exactly
 
-Release 1.1 (in work)
----------------------
+Release 1.1
+-----------
 
-Release 1.1 corrects the sequencer at the top (interface note, Slot numbers and Correlation buffer; design review, R22 to R24). The chip sees the same strip with the same outline, pins, bumps, partitions and clock tree, and the same behaviour at every port while no head misses a slot. Its build of run e06 passes the sign-off command (SIGNOFF PASS with `--record`, 30 checks), but the release run from a clean checkout is still to come, so it is not released and every view below is still release 1.0's. What will change for the chip team:
+Release 1.1 corrects the sequencer at the top (interface note, Slot numbers and Correlation buffer; design review, R22 to R24). The chip sees the same strip with the same outline, pins, bumps, partitions and clock tree, and the same behaviour at every port while no head misses a slot. Release 1.1 is commit cc6f204, which the release run r06 built from a clean checkout with one `make signoff` and the release bars (SIGNOFF PASS for the partition and for the top's ECO, and every project check passed). What changes for the chip team:
 
-- The partition `pucch_head` is the 1.0 layout, and its views are unchanged (SHA-256 in run record e03 and in the release run's record).
-- The top's netlist, SPEF, GDS and timing models are those of the ECO in `build/pucch_top_eco`, and `make eco-views` writes them in `build/pucch_top_eco/views`, one corner a session as in 1.0. In run e06 they passed all 14 checks of the views. The LEF keeps the pins of 1.0. The top's worst setup and hold at its ports and inside are those of 1.0 within 0.2 ps (setup +23.3 ps at SS, hold +4.1 ps at FF, both on 1.0 paths).
+- The partition `pucch_head` is the 1.0 layout, and its views are unchanged (SHA-256 in run records e04 and r06). In r06 its GDS differed from 1.0's only in the stream's dates, and its SS and FF models only in the order of their groups.
+- The top's netlist, SPEF, GDS and timing models are those of the ECO in `build/pucch_top_eco`, and `make eco-views` writes them in `build/pucch_top_eco/views`, one corner a session as in 1.0. In runs e06 and r06 they passed all 14 checks of the views. Their timing models and SPEF come out with groups and names in another order from run to run, so a checksum of the top's views changes between two builds of the same layout. The LEF keeps the pins of 1.0. The top's worst setup and hold at its ports and inside are those of 1.0 within 0.2 ps (setup +23.3 ps at SS, hold +4.1 ps at FF, both on 1.0 paths).
 - The top's four scan chains take the new flops: 798, 798, 797 and 797 flops after the netlist patch (762, 761, 762 and 762 in 1.0). The partition chains are unchanged, so a full shift still takes 1,150 cycles. In shift, the patch's scan hops that miss the hold margin get a buffer each (35 in run e06). The scan shift simulation of all 20 outputs of the strip passes on the ECO's netlists (run e06), the top's four chains at 798, 798, 797 and 797 cycles.
 - The new flops hang on existing leaves of the top's register tree, at most 11 sinks a leaf as in 1.0, so the tree keeps the buffers and places of 1.0, less one leaf buffer whose every flop the patch removed.
 - The top's GDS defines each standard cell once. In 1.0 it held every cell that both levels use twice.
@@ -426,6 +426,6 @@ Release 1.1 corrects the sequencer at the top (interface note, Slot numbers and 
 Sign-off status
 ---------------
 
-The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Release 1.0 is commit f142333. Its design and every input of the flow are those of commit 5e7df85, which the release run r04 built from a clean checkout with the release bars; f142333 changes only make's order of the two levels' sign-off runs. In r04 `pucch_head` passed `signoff run --release` with 29 checks (worst setup +3.4 ps, hold +2.3 ps, 28.04 mW, drop 0.212%). The top's first release run started before the partition's had written its verdict, so its check `levels` failed and its power left the partitions out; run again on the same build after the partition's run, it passed with 30 checks (setup +23.1 ps, hold +4.3 ps, 128.3 mW for the strip, drop 1.019%). Every project check passed on r04's databases: the floorplan of both levels, flat timing, the IR maps of the four placements, scan shift, four-state simulation and BIST. Run r05 then built f142333 from a clean checkout with one `make signoff` and the release bars: SIGNOFF PASS at both levels with the same figures, r04's routed netlists byte for byte, and every project check passed.
+The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Release 1.0 is commit f142333. Its design and every input of the flow are those of commit 5e7df85, which the release run r04 built from a clean checkout with the release bars; f142333 changes only make's order of the two levels' sign-off runs. In r04 `pucch_head` passed `signoff run --release` with 29 checks (worst setup +3.4 ps, hold +2.3 ps, 28.04 mW, drop 0.212%). The top's first release run started before the partition's had written its verdict, so its check `levels` failed and its power left the partitions out; run again on the same build after the partition's run, it passed with 30 checks (setup +23.1 ps, hold +4.3 ps, 128.3 mW for the strip, drop 1.019%). Every project check passed on r04's databases: the floorplan of both levels, flat timing, the IR maps of the four placements, scan shift, four-state simulation and BIST. Run r05 then built f142333 from a clean checkout with one `make signoff` and the release bars: SIGNOFF PASS at both levels with the same figures, r04's routed netlists byte for byte, and every project check passed. Release 1.1 is commit cc6f204, signed off by the release run r06 in the same way (run record r06).
 
 The power and drop figures of this note that rest on the SRAM's typical-only model are estimates. The figures of the views' checks above come from the first pass (run v01). The views of runs r03 and r04 were built by `make views` and passed all 14 of their checks (`make check-views`: LEF and GDS of both levels, the timing models at SS, TT and FF, and the SDC of both modes), with their checksum manifest in `build/views/manifest.sha256`.

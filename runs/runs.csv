@@ -74,3 +74,6 @@ e06,34e1292,pucch_top_eco,repair,0.024,,0.002,,0,,,repair without case analysis 
 e06,34e1292,pucch_top_eco,signoff,0.023,,0.004,,0,,,signoff run --record (6 jobs; 70 min): SIGNOFF PASS 30 checks; cells added 2150 removed 925 moved 0; nets rerouted 5270; slew 316.3 ps SS; clock-pin slew 30.1 ps TT; 128.6 mW; drop 1.020%; make eco-checks beside it
 e06,34e1292,pucch_top_eco,signoff,0.023,,0.004,,0,,,signoff run --release on the same build (10 jobs; 47 min): SIGNOFF PASS 31 checks; record 17 of 17 against the committed rows; not the release run
 c13,2b53758,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 28 min beside make signoff-eco-checks with 3 jobs (41 min)
+c14,ff696f6,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 33 min beside the release run r06
+r06,cc6f204,pucch_head,signoff,0.003,,0.002,,0,16744,,release 1.1 from a clean checkout (make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release signoff; 13:34 to 18:43): SIGNOFF PASS 28 checks; lock not applicable in the scratch clone and LOCK PASS by signoff lock; netlist DEF LEF equal to r05
+r06,cc6f204,pucch_top_eco,signoff,0.023,,0.004,,0,97902,,SIGNOFF PASS 30 checks with --release; final.v and final.def equal to e06; 100 of 101 figures equal to e06; every project check on the ECO's netlists passed; views 14 of 14

@@ -8,7 +8,7 @@ The design is a strip in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): four identical ha
 
 The routed top `pucch_top` of run r04: four copies of `pucch_head` placed R0 from its abstract, the top region with its three SRAMs between the second and third, the south channel with the east-west buses and their registers, the ingress pins and their buffers along the north margin, command and report at the east end and test at the west. The routed partition is drawn further down.
 
-## Release 1.1 (in work)
+## Release 1.1
 
 Release 1.1 mends a functional fault of the top's sequencer that release 1.0 left open. A head that misses slots can start slots of a bank whose older slots still wait for their search, so more than four slots can be open at once (up to 16). The 1.0 sequencer kept one record per slot number modulo 4 and sent every release to all four heads. A late report could then count for slot n + 4, a slot opened while four others waited shared the record of the slot four before it and stopped every later slot, and a release freed ring positions of a head that had missed the released slot (design review, R22 to R24). The corrected rules are in the interface note (Slot numbers, Order where requests meet, Correlation buffer).
 
@@ -17,7 +17,11 @@ Release 1.1 mends a functional fault of the top's sequencer that release 1.0 lef
 - The bench runs `backpressure` and `outage` carry the three cases as new phases. With the 1.0 RTL they fail, and with the patch all 12 runs pass (run record `runs/e03_slot_tracking.rst`).
 - The top is an ECO of its 1.0 routed database (`eco/eco.mk`): synthesis of the patched RTL, the changed registers' cones copied in and dead gates removed, new cells placed with every start cell locked, only changed nets routed, repair of what the change broke, fill and a stream that writes each cell once. Its sign-off configuration is `signoff/pucch_top_eco.toml`, with the same limits and a `[frozen]` table whose start is the 1.0 top's routed database.
 
-The ECO's build of commit 34e1292 passes the sign-off command (run e06, record `runs/e06_eco_signoff.rst`): `signoff run signoff/pucch_top_eco.toml --record` gave **SIGNOFF PASS** with 30 checks, and its 15 figures are the `pucch_top_eco` rows of `runs/signoff.csv`. Run again on the same build with `--release`, the command gave SIGNOFF PASS with 31 checks, `record` among them. That is not the release: release 1.1 still needs one `make signoff` from a clean checkout with the release bars.
+Release 1.1 is commit cc6f204. Run r06 built it from a clean checkout with one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release signoff`, started at 13:34 with `build/` linked to an empty folder, and make ended at 18:43 with status 0. The sign-off command gave **SIGNOFF PASS** for `pucch_head` (28 checks) and for `pucch_top_eco` (30 checks) with the release bars, and every project check on the ECO's netlists passed. Run record `runs/r06_release.rst`.
+
+- The partition's routed netlist, DEF and LEF are byte for byte those of r05's build of 1.0. Its GDS differs only in the stream's dates, and its SS and FF models only in the order of their groups (`eco/compare_builds.py`).
+- The ECO's routed netlist and DEF are byte for byte those of run e06 (commit 34e1292), and 100 of the 101 figures of its sign-off report equal e06's (the bench's run time differs). The figures below come from e06 and stand for r06.
+- The clone lay where the sign-off command finds no locked limits, so `lock` was not applicable in r06. `signoff lock` at cc6f204 gave LOCK PASS.
 
 ![routed top after the ECO](doc/img/pucch_top_eco_routed.png)
 
@@ -25,7 +29,7 @@ The top after the ECO (run e06), drawn as the 1.0 picture above; the patch's cel
 
 ![top region after the ECO](doc/img/pucch_top_eco_region.png)
 
-| figure (sign-off, run e06 at 34e1292) | 1.0 top (r05, f142333) | 1.1 ECO |
+| figure (sign-off, e06 at 34e1292 and r06 at cc6f204) | 1.0 top (r05, f142333) | 1.1 ECO |
 |---|---|---|
 | `frozen`: outline, ports, pins, pin order, placement, clock tree | | pass, 0 changes outside the except list (925 placement and 230 clock-tree entries) |
 | cells added, removed, resized, moved (goal) | | 2,150 (2,600), 925 (1,000), 0, 0 |
@@ -53,7 +57,24 @@ Worst paths of the top before (r04 and r05) and after the ECO (e06), in sign-off
 
 Both worst paths run through 1.0 cells that the ECO keeps in place; their slack moved by 0.2 ps. The cause was traced in the sign-off files of e06 and r05: the routes of the paths' nets are unchanged, and kept clock-tree wires couple less to neighbouring signal wires that the ECO rerouted (0.42 fF less on one net of the east register chain), so the launch and capture clocks arrive about 1 ps earlier (run record e06). The ECO's thinnest margin is a slew of 316.3 ps at SS, against 320, at the inverter after a new `seq_cmd_valid` register that drives a partition's input. The project's checks on the ECO's netlists (`make eco-checks`) passed beside the sign-off run: floorplan and chains (798, 798, 797 and 797 flops), flat timing, the IR maps of the four placements (worst `u_head3` VDD 1.615%, 2.019% at 1.25 times), scan shift of all 20 outputs, four-state simulation, and BIST of all 19 macros through the TAP (10 of 10 runs; the run with a wrong expected status fails as it must).
 
-The first layout's three failed checks (run e05) each had a fix in the scripts, and this build passes them: `electrical` (the design repair now runs without the case analysis on `test_mode` and `scan_en`), `slack` (a shift-mode session buffers the patch's scan hops, 35 buffers) and `clocks` (new flops move to the nearest leaf with at most 11 sinks). Release 1.0 stays the signed-off release until the release run passes, and `make -j 3 signoff-1.0` builds it.
+The first layout's three failed checks (run e05) each had a fix in the scripts, and this build passes them: `electrical` (the design repair now runs without the case analysis on `test_mode` and `scan_en`), `slack` (a shift-mode session buffers the patch's scan hops, 35 buffers) and `clocks` (new flops move to the nearest leaf with at most 11 sinks). Release 1.0 (f142333) is still built as it was signed off by `make -j 3 signoff-1.0`.
+
+### Closed in 1.1
+
+- Cases a to c of the sequencer (R22 to R24) fail on the 1.0 RTL and pass with the patch, and the throughput holds (`slot_cycles` 62,312).
+- The top is an ECO of its 1.0 layout, judged by `frozen` and by the equivalence with the synthesis of the patched RTL, and its GDS defines each cell once.
+- One `make signoff` from a clean checkout gave SIGNOFF PASS for the partition and the ECO with the release bars, and every project check passed (r06).
+- The 0.2 ps change of the worst paths is traced to coupling with wires that the ECO rerouted (run record e06).
+
+### Open in 1.1
+
+- The ECO's thinnest margin is 3.7 ps of slew at SS, at the inverter after `seq_cmd_valid[1]_reg`.
+- The bench runs took 99 s in the ECO's sign-off against the 40 s that the command asks for. The check passes.
+- `drc` judges 196 of the die's 980 windows, as the command draws them.
+- 140 clock-spacing markers of the detailed router stay on nets that the ECO did not route. Sign-off's `routing` reports 0 violations.
+- The timing models and the top's SPEF come out with their groups and names in another order from run to run, so checksums of the top's views differ between two builds of the same layout.
+- `make eco-checks` simulates the 1.0 RTL in four states. The patched copy passed the same runs in a separate command (r06).
+- `lock` ran outside the release run's sign-off (r06).
 
 ## Release 1.0
 
@@ -127,7 +148,7 @@ top       hold  shift TT +0.0179 ns  u_mbist.mismatch[67]_reg -> u_mbist.mismatc
 
 - The ECO stage costs one full detailed route when it edits anything, about 1.5 to 1.8 hours for the partition, and the partition's ECO is due in every run (shift hold -20.4 ps after the detailed route in r04).
 - The bench runs take longer than the 40 s that the sign-off command asks for when the machine is loaded (93 s in r04's partition sign-off and 102 s in the top's second run, beside other runs; about 35 s and 39 s on a quiet machine, run m01), though the bench check passes.
-- Release 1.0's sequencer faults R22 to R24 (a late report counting for slot n + 4, more than four open slots, a release reaching a head that missed the slot) stay in 1.0 and are fixed by release 1.1, which is not signed off yet. The ECO's build passes the sign-off command with `--record` (run e06, rows in `runs/signoff.csv`). Still to do for 1.1: the release run of one `make signoff` from a clean checkout with the release bars, planned at about 5 h 35 min with `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release signoff` (run e06), which has to start at the top of a session. The same build also passed the command with the release bars (`--release`, 31 checks, `record` among them), which is not the release run.
+- Release 1.0's sequencer faults R22 to R24 (a late report counting for slot n + 4, more than four open slots, a release reaching a head that missed the slot) stay in 1.0. Release 1.1 fixes them (r06).
 - The top's GDS of 1.0 holds every standard cell that both levels use twice, with identical shapes (run v01). The 1.1 stream (`eco/gds_eco.py`) writes each cell once, and `eco/check_gds_cells.py` fails on the 1.0 GDS and passes on the re-streamed 1.0 layout.
 - Mutant survivor 90 of the 1.1 top is in the new code and cannot change an output: a k-induction proof of the sequencer against it passed (run e03). It was run in a scratch folder and is not in the repository.
 - Mutant survivors: 101 in `head_frame` (not reached by any run) and, at the top, 102 and 104, argued unable to change an output (run m01).
