@@ -77,3 +77,4 @@ c13,2b53758,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 28 
 c14,ff696f6,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 33 min beside the release run r06
 r06,cc6f204,pucch_head,signoff,0.003,,0.002,,0,16744,,release 1.1 from a clean checkout (make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release signoff; 13:34 to 18:43): SIGNOFF PASS 28 checks; lock not applicable in the scratch clone and LOCK PASS by signoff lock; netlist DEF LEF equal to r05
 r06,cc6f204,pucch_top_eco,signoff,0.023,,0.004,,0,97902,,SIGNOFF PASS 30 checks with --release; final.v and final.def equal to e06; 100 of 101 figures equal to e06; every project check on the ECO's netlists passed; views 14 of 14
+c15,100972f,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 19 min on a quiet machine after the release run
