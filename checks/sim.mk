@@ -26,8 +26,10 @@ scan-sim-top:
 
 xsim: xsim-rtl xsim-netlist
 
+# A release whose RTL is a patched copy names each changed file and its copy.
+XSIM_RTL_REPLACE ?=
 xsim-rtl:
-	python3 checks/xsim.py --out $(CHECKS_OUT)/xsim_rtl
+	python3 checks/xsim.py $(addprefix --replace ,$(XSIM_RTL_REPLACE)) --out $(CHECKS_OUT)/xsim_rtl
 
 xsim-netlist:
 	python3 checks/xsim.py --head $(XSIM_HEAD) --top $(XSIM_TOP) --out $(CHECKS_OUT)/xsim_netlist

@@ -1,4 +1,4 @@
-.PHONY: ci-eco eco-src eco-synth eco-netlist eco-except eco-route eco-repair eco-final eco-gds eco-views eco-checks eco eco-picture signoff-eco signoff-eco-checks function-eco coverage-eco clean-eco
+.PHONY: ci-eco eco-src eco-synth eco-netlist eco-except eco-route eco-repair eco-final eco-gds eco-views eco-checks eco eco-picture signoff-eco signoff-eco-checks function-eco coverage-eco compare-release compare-views clean-eco
 
 # RELEASE 1.1 ECO
 # The fix is laid out on the routed 1.0 top, which the unchanged flow builds in
@@ -183,10 +183,13 @@ eco-views: $(ECO)/final.gds $(ECO)/pucch_top.lef
 # OWN CHECKS
 # The project's checks on the ECO's databases and netlists, reports in
 # build/checks_eco.
+# The RTL's four-state run reads the patched copy of every file that a patch changes.
 ECO_CHECKS := build/checks_eco
-eco-checks: $(ECO)/final.gds
+ECO_CHANGED_RTL := $(sort $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(ECO_PATCHES)))
+eco-checks: $(ECO)/final.gds $(ECO_TREE)/src.ok
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) TOP_BUILD=$(ECO) TOP_ODB=$(ECO)/final.odb BIST_TOP=$(ECO)/final.v \
-	  CHECKS=$(ECO_CHECKS) CHECKS_OUT=$(ECO_CHECKS) own-checks
+	  CHECKS=$(ECO_CHECKS) CHECKS_OUT=$(ECO_CHECKS) XSIM_RTL_REPLACE="$(foreach file,$(ECO_CHANGED_RTL),$(file)=$(ECO_SRC)/$(file))" \
+	  own-checks
 
 # FROZEN EXCEPTIONS
 # The committed except list must be the one that this build's netlist patch gives.
@@ -221,6 +224,22 @@ function-eco: eco-src
 
 coverage-eco: eco-src
 	signoff run signoff/pucch_top_eco.toml --only lock,design,coverage -j 2 --out build/signoff/pucch_top_eco.coverage
+
+# RELEASE CHECKSUMS
+# The build's release files against the committed SHA-256 of the release runs:
+# the 1.0 top's netlist and DEF from r05, which built 1.0, and the partition, the
+# 1.0 top's routed database and the ECO's netlist and DEF from r06, which built
+# 1.1 and no 1.0 netlist. Run after any change to a shared make file or script.
+compare-release:
+	python3 eco/compare_builds.py --only pucch_top/final.v --only pucch_top/final.def --check build runs/r05_sha256.txt
+	python3 eco/compare_builds.py --only pucch_head --only pucch_top/routed.odb --only pucch_top_eco --check build runs/r06_sha256.txt
+
+# A views folder byte for byte against another build's, where only the streams'
+# dates and the SPEF's *DATE line may differ.
+VIEWS_REFERENCE ?=
+compare-views:
+	@test -n "$(VIEWS_REFERENCE)" || { echo "compare-views: VIEWS_REFERENCE must name a views folder"; exit 1; }
+	python3 eco/compare_builds.py --strict --views $(ECO_VIEWS) $(VIEWS_REFERENCE)
 
 clean-eco:
 	rm -rf $(ECO) $(ECO_TREE)
