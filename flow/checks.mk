@@ -95,6 +95,12 @@ $(CHECKS)/ir_maps.ok: $(CHECKS)/ir/pucch_head_VDD.csv $(CHECKS)/ir/pucch_top_VDD
 	python3 flow/ir_maps.py sum --dir $(CHECKS)/ir --out $(CHECKS) --supply $(IR_SUPPLY)
 	touch $@
 
+# The sum must fail on every placement when placements.csv gives it a wrong
+# mirror, and pass its frame test on the frame that odb gives.
+.PHONY: ir-maps-frame
+ir-maps-frame: $(CHECKS)/ir_maps.ok checks/ir_frame_test.py
+	python3 checks/ir_frame_test.py --dir $(CHECKS)/ir --supply $(IR_SUPPLY)
+
 $(CHECKS)/ir/pucch_head_power.csv: $(HEAD_DB) flow/ir_maps.tcl constraints/pucch_head.sdc
 	@mkdir -p $(@D)
 	$(IR_ENV) IR_STEP=power CHECK_ODB=$< SDC=constraints/pucch_head.sdc \

@@ -121,6 +121,32 @@ def raster(x, y, drop, width, height, pixel):
 
 
 # SUM
+# Mirrored axes (x, y) of each orientation
+MIRRORS = {"R0": (False, False), "MX": (False, True), "MY": (True, False), "R180": (True, True)}
+
+
+# Partition coordinates to the die's axes, measured from the placement's
+# south-west corner. R0 returns the values untouched, so that a strip's sums and
+# pictures stay bit for bit those of the partition's own frame.
+def placed(placement, x, y):
+    orient = placement.get("orient")
+    if orient not in MIRRORS:
+        sys.exit(f"FAIL {placement['instance']} is placed {orient}, and the IR map handles R0, MX, MY and R180 only")
+    mirror_x, mirror_y = MIRRORS[orient]
+    width = float(placement["x1"]) - float(placement["x0"])
+    height = float(placement["y1"]) - float(placement["y0"])
+    return (width - x if mirror_x else x), (height - y if mirror_y else y)
+
+
+def closest(x, y, landing_x, landing_y):
+    nearest = np.empty(len(x), dtype=int)
+    for start in range(0, len(x), 4096):
+        stop = start + 4096
+        distance = np.abs(x[start:stop, None] - landing_x[None, :]) + np.abs(y[start:stop, None] - landing_y[None, :])
+        nearest[start:stop] = distance.argmin(axis=1)
+    return nearest
+
+
 def drops(path, supply, prefix=None):
     rows = read_rows(path)
     values = []
@@ -138,9 +164,14 @@ def summed(args):
     percent = 100.0 / supply
     placements = read_rows(Path(args.dir, "placements.csv"))
     landings = read_rows(Path(args.dir, "landings.csv"))
+    bins = read_rows(Path(args.dir, "pucch_head_bins.csv"))
+    bin_x = np.array([float(row["x"]) for row in bins])
+    bin_y = np.array([float(row["y"]) for row in bins])
+    bin_power = np.array([float(row["power"]) for row in bins])
     failures = []
     table = []
     figures = {}
+    frames = {}
     pictures = {}
     for net in ("VDD", "VSS"):
         head = drops(Path(args.dir, f"pucch_head_{net}.csv"), supply)
@@ -160,7 +191,8 @@ def summed(args):
             index = name.removeprefix("u_head")
             x0 = float(placement["x0"])
             y0 = float(placement["y0"])
-            points = [(float(row["x"]), float(row["y"])) for row in landings if row["instance"] == name and row["net"] == net]
+            sites = [row for row in landings if row["instance"] == name and row["net"] == net]
+            points = [(float(row["x"]), float(row["y"])) for row in sites]
             names = [f"ir_sink_{index}_{net}_{k}" for k in range(len(points))]
             missing = [sink for sink in names if sink not in sinks]
             if not points or missing:
@@ -169,29 +201,48 @@ def summed(args):
             landing_x = np.array([p[0] for p in points]) - x0
             landing_y = np.array([p[1] for p in points]) - y0
             landing_drop = np.array([sinks[sink][3] for sink in names])
-            nearest = np.empty(len(head_x), dtype=int)
-            for start in range(0, len(head_x), 4096):
-                stop = start + 4096
-                distance = np.abs(head_x[start:stop, None] - landing_x[None, :]) + np.abs(head_y[start:stop, None] - landing_y[None, :])
-                nearest[start:stop] = distance.argmin(axis=1)
-            total = head_drop + landing_drop[nearest]
+            local_x, local_y = placed(placement, head_x, head_y)
+            total = head_drop + landing_drop[closest(local_x, local_y, landing_x, landing_y)]
             worst = total.argmax()
-            figures[(name, net)] = (landing_drop.max() * percent, total[worst] * percent, head_x[worst], head_y[worst])
+            figures[(name, net)] = (landing_drop.max() * percent, total[worst] * percent, head_x[worst], head_y[worst],
+                                    x0 + local_x[worst], y0 + local_y[worst])
             width = float(placement["x1"]) - x0
             height = float(placement["y1"]) - float(placement["y0"])
-            pictures.setdefault(name, []).append(raster(head_x, head_y, total * percent / args.budget, width, height, args.pixel))
+            pictures.setdefault(name, []).append(raster(local_x, local_y, total * percent / args.budget, width, height, args.pixel))
+
+            # The bins, put on the landings in this frame, must give the
+            # currents that the map step placed from odb's orientation. A wrong
+            # frame moves most of the power to other landings. A power centroid
+            # would not do as a test, since this partition's lies 0.2 um from
+            # its middle in y.
+            landing_power = np.array([float(row["power"]) for row in sites])
+            frame_x, frame_y = placed(placement, bin_x, bin_y)
+            expected = np.bincount(closest(frame_x, frame_y, landing_x, landing_y), weights=bin_power, minlength=len(points))
+            moved = np.abs(expected - landing_power).sum() / 2 / bin_power.sum() * 100
+            frames[(name, net)] = moved
+            if moved > args.frame_limit:
+                failures.append(f"{name} {net}: frame {placement['orient']} puts {moved:.1f}% of the partition's power "
+                                f"on other landings than the map step did (limit {args.frame_limit}%)")
 
     lines = [f"static drop, percent of {supply} V, at the workload's power (3% at 1.25 times is the same as {args.budget}% at 1.0)", ""]
-    lines.append(f"{'placement':<10} {'net':<4} {'partition':>9} {'top':>7} {'sum':>7} {'at 1.25':>8}  worst point (partition coordinates)")
+    lines.append(f"{'placement':<10} {'orient':<6} {'net':<4} {'partition':>9} {'top':>7} {'sum':>7} {'at 1.25':>8}  "
+                 f"{'worst point (partition)':<24} worst point (die)")
     for placement in placements:
         name = placement["instance"]
         for net in ("VDD", "VSS"):
             if (name, net) not in figures:
                 continue
-            top_drop, total, x, y = figures[(name, net)]
-            lines.append(f"{name:<10} {net:<4} {figures[('head', net)]:9.3f} {top_drop:7.3f} {total:7.3f} {1.25 * total:8.3f}  {x:.1f}, {y:.1f}")
+            top_drop, total, x, y, die_x, die_y = figures[(name, net)]
+            lines.append(f"{name:<10} {placement['orient']:<6} {net:<4} {figures[('head', net)]:9.3f} {top_drop:7.3f} {total:7.3f} "
+                         f"{1.25 * total:8.3f}  {f'{x:.1f}, {y:.1f}':<24} {die_x:.1f}, {die_y:.1f}")
             if total > args.budget:
                 failures.append(f"{name} {net}: summed drop {total:.3f}% over {args.budget}%")
+    lines.append("")
+    lines.append(f"frame: partition power on other landings than the map step's, percent (limit {args.frame_limit}%)")
+    for placement in placements:
+        name = placement["instance"]
+        lines.append(f"{name:<10} {placement['orient']:<6} " + "  ".join(
+            f"{net} {frames[(name, net)]:.3f}" for net in ("VDD", "VSS") if (name, net) in frames))
     lines.append("")
     for net in ("VDD", "VSS"):
         if ("head", net) in figures:
@@ -243,6 +294,7 @@ command.add_argument("--supply", type=float, required=True)
 command.add_argument("--budget", type=float, default=2.4)
 command.add_argument("--head-limit", type=float, default=0.6)
 command.add_argument("--top-limit", type=float, default=1.8)
+command.add_argument("--frame-limit", type=float, default=1.0)
 command.add_argument("--pixel", type=float, default=1.35)
 command.add_argument("--zoom", type=int, default=3)
 command.set_defaults(run=summed)

@@ -93,6 +93,16 @@ if {$level eq "pucch_top"} {
         set sink($net) [$db findMaster IR_SINK_$net]
     }
 
+    # Partition coordinates (um) to die coordinates (dbu)
+    proc to_die {name orient area dbu x y} {
+        if {$orient ni {R0 MX MY R180}} {
+            puts "FAIL $name is placed $orient, and the IR map handles R0, MX, MY and R180 only"
+            exit 1
+        }
+        list [expr {$orient in {MY R180} ? [$area xMax] - $x * $dbu : [$area xMin] + $x * $dbu}] \
+            [expr {$orient in {MX R180} ? [$area yMax] - $y * $dbu : [$area yMin] + $y * $dbu}]
+    }
+
     set handle [open $::env(HEAD_BINS)]
     gets $handle
     set bins {}
@@ -104,11 +114,12 @@ if {$level eq "pucch_top"} {
     set landing_file [open $checks/ir/landings.csv w]
     puts $landing_file "instance,net,x,y,power"
     set placement_file [open $checks/ir/placements.csv w]
-    puts $placement_file "instance,x0,y0,x1,y1"
+    puts $placement_file "instance,orient,x0,y0,x1,y1"
     foreach head {0 1 2 3} {
         set inst [$block findInst u_head$head]
         set area [$inst getBBox]
-        puts $placement_file [join [list u_head$head {*}[lmap value [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] {
+        set orient [$inst getOrient]
+        puts $placement_file [join [list u_head$head $orient {*}[lmap value [list [$area xMin] [$area yMin] [$area xMax] [$area yMax]] {
             expr {$value / double($dbu)}
         }]] ,]
         foreach iterm [$inst getITerms] {
@@ -140,8 +151,7 @@ if {$level eq "pucch_top"} {
             set load [lrepeat [llength $landings] 0.0]
             foreach bin $bins {
                 lassign $bin bin_x bin_y bin_power
-                set x [expr {[$area xMin] + $bin_x * $dbu}]
-                set y [expr {[$area yMin] + $bin_y * $dbu}]
+                lassign [to_die u_head$head $orient $area $dbu $bin_x $bin_y] x y
                 set best 0
                 set best_distance inf
                 set index 0
