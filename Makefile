@@ -321,3 +321,4 @@ $(IR_PICTURES): doc/img/ir/%.png: build/checks/ir_maps.ok
 
 # RELEASE 1.1
 include eco/eco.mk
+include square/square.mk
