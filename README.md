@@ -65,13 +65,14 @@ The first layout's three failed checks (run e05) each had a fix in the scripts, 
 - The top is an ECO of its 1.0 layout, judged by `frozen` and by the equivalence with the synthesis of the patched RTL, and its GDS defines each cell once.
 - One `make signoff` from a clean checkout gave SIGNOFF PASS for the partition and the ECO with the release bars, and every project check passed (r06).
 - The 0.2 ps change of the worst paths is traced to coupling with wires that the ECO rerouted (run record e06).
+- The 140 clock-spacing markers that the ECO's router reports are traced (run e07). 138 lie on 1.0 clock-tree wires that no ECO stage routed and two on a clock net that its first route laid again, all at pin ends that the 1.0 router tapered to the default spacing. The router reads the wires back without the taper and holds them to the clock rule's 36 nm. The drawn gaps in the 1.0 and 1.1 GDS are 18 to 34 nm, none under the LEF's 18 nm, and sign-off's `routing` and `drc` pass.
 
 ### Open in 1.1
 
 - The ECO's thinnest margin is 3.7 ps of slew at SS, at the inverter after `seq_cmd_valid[1]_reg`.
 - The bench runs took 99 s in the ECO's sign-off against the 40 s that the command asks for. The check passes.
 - `drc` judges 196 of the die's 980 windows, as the command draws them.
-- 140 clock-spacing markers of the detailed router stay on nets that the ECO did not route. Sign-off's `routing` reports 0 violations.
+- The ECO's database holds the 45 clock nets that it did not route under the tree's double-spacing rule without the 1.0 route's taper at their pin ends, so a router session reads 140 clock-spacing markers there (run e07). The drawn gaps are those of 1.0.
 - The timing models and the top's SPEF come out with their groups and names in another order from run to run, so checksums of the top's views differ between two builds of the same layout.
 - `make eco-checks` simulates the 1.0 RTL in four states. The patched copy passed the same runs in a separate command (r06).
 - `lock` ran outside the release run's sign-off (r06).
@@ -108,7 +109,7 @@ The design and every input of the flow are those of commit 5e7df85, which run r0
 | static IR drop, sign-off | partition 0.6%, top 1.8% | partition 0.212% (1.48 mV); top 1.019% (VSS, 7.14 mV at `u_head1`) | r04, 5e7df85 |
 | static IR drop, four placements (own check) | 2.4% at the workload (3% at 1.25 times), partition share 0.6% | worst `u_head3` VDD 1.618% at (108.0, 20.0) um of the partition, 2.023% at 1.25 times; partition share 0.563% | r04, 5e7df85 |
 | static IR drop at 1.25 times the workload | 3% per rail | four placements: worst `u_head3` VDD 2.023%, VSS 1.443% (`u_head2`); sign-off levels not measured | r05, f142333 |
-| routing markers | none | 0 at both levels | r04, 5e7df85 |
+| routing markers | none | 0 at both levels at the end of the flow's routes; a new router session reads 140 clock-rule spacing markers back from the top's routed database at the clock nets' tapered pin ends, drawn 18 to 34 nm apart and none under the LEF's 18 nm | r04, 5e7df85; e07 |
 | layers | partition signals to M6, supply to M7; top signals to M7, supply to M9 | partition signals M2 to M6, grid M1 to M7 with its pins on M7; top signals M2 to M7 (4.9 um on M7), grid M1 to M9; 0 nets above | r05, f142333 |
 | outline | 700 x 137.3 to 142.8 um, at most 98,000 um2 | 700 x 139.86 um, 97,902 um2 | r04, 5e7df85 |
 | partition start utilization | 54% of the core, synthesized cells and macros | 53.5% (8,914 um2 in a 16,669 um2 core); 57.8% at floorplan once the flops are scan flops; 62.6% routed | r05, f142333 |
@@ -138,7 +139,7 @@ top       hold  shift TT +0.0179 ns  u_mbist.mismatch[67]_reg -> u_mbist.mismatc
 
 ### Closed
 
-- Both levels laid out and signed off from a clean checkout by one `make signoff` at the release commit (r05, 5 h 43 min); r04 gave the same layout: 0 router markers at both levels; the partition's ECO (102 func and 19 shift hold buffers) rerouted clean; the top needed no ECO.
+- Both levels laid out and signed off from a clean checkout by one `make signoff` at the release commit (r05, 5 h 43 min); r04 gave the same layout, and its routes ended with 0 router markers at both levels (a new router session reads 140 clock-rule spacing markers back at the top's tapered pin ends, run e07); the partition's ECO (102 func and 19 shift hold buffers) rerouted clean; the top needed no ECO.
 - `pucch_head` and `pucch_top` signed off with the release bars (SIGNOFF PASS, `--release`) in r05.
 - The project's own checks on r04's databases: floorplan of both levels (plan, chains, Vt mix), flat timing (func SS setup +26.8 ps, func FF hold +15.6 ps, shift FF hold +12.9 ps at the top's own paths, flat equal, margin 10 ps), the IR maps of the four placements (table above), scan shift of the partition's 8 chains and of all 20 outputs of the strip (the cut chain fails at its own output alone, as it must), four-state simulation of the RTL and of the routed netlists (2 of 2 runs each), and BIST of all 19 macros through the TAP on the routed netlists (10 of 10 runs; the run with a wrong expected status fails as it must).
 - The views of both levels built and passed all 14 of their checks (`make check-views`).
