@@ -285,7 +285,7 @@ clean-top:
 # Bench, mutants and coverage of both levels side by side, then the partition through
 # placement with its checks and the early runs. This is the test command of CI.
 .PHONY: ci function-top function-head coverage-top coverage-head cases picture
-ci: function-top function-head coverage-top coverage-head ci-eco ci-flow early
+ci: function-top function-head coverage-top coverage-head ci-eco ci-square ci-flow early
 
 function-top:
 	signoff run signoff/pucch_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/pucch_top.function

@@ -132,3 +132,33 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - Release 1.1. Each head's `seq_cmd_valid` is driven on its own, and a slot is released only at the heads that hold it, or at once at a head that starts it after its release. The partition and its ports are unchanged. We chose this over holding a slot's opening because a head starts a slot on its own stream and the top cannot hold that start, and because a release per head fixes the ring at its cause without throttling slots.
      - `+test=outage`, phase `held_release` of the ECO's bench. It failed on the 1.0 RTL with head 3 taking 168 elements of slot 4 while its slot 2 held their positions (at most 72)
+   * - R25
+     - The near-square derivative places its south row below the band. Placed R0 like the north row, a south partition's interface pins (M5, on its own south edge) would face the 6.21 um south margin, and every one of its 114 interface nets would reach the band across the partition or around it.
+     - high
+     - The south row is placed MX, so that the interface edge of every partition faces the band and the ingress pins face the die's edge. The partition's pins are on M5 alone, so the mirror moves no pin off its track.
+     - `square/check_plan.tcl` in `make square-checks`: every pin of each partition but the ingress ones must lie on the edge that faces the band. On the strip's layout it reports 183 pins off their edge for each of `u_head2` and `u_head3`, among 290 departures
+   * - R26
+     - Under MX, the top's via stacks from the M8 mesh land on the mirrored copy's M7 pins. A partition whose M7 straps did not span its full height the same way from both edges would lose its landings on the mirrored copies, and their drop would rise unseen by a check of an R0 copy.
+     - medium
+     - The partition's M7 straps run from 0.261 to 121.239 um, symmetric about its middle, so the mirror maps them onto themselves. pdngen places the stacks per instance.
+     - the IR maps' landing count for each copy (299 VDD and 286 VSS on an MX copy of the strip, as on R0, run i01), sign-off `grid` and `ir` of the derivative
+   * - R27
+     - The partitions are holes in the top's rows. A partition whose y is not a whole number of rows would leave part rows at its edge, and a band row would start at another orientation than its neighbour across the halo.
+     - medium
+     - Every partition's y is a whole number of 0.27 um rows (6.21 and 181.71 um), and the band is 200 rows high. The SRAMs sit on the 2.16 um grid of the rows and the M4 tracks, as in the strip.
+     - `check_placement` in `square/place.tcl`, sign-off `placement`
+   * - R28
+     - The project's IR maps put the partition's currents on the top's landings and add its drop map in an R0 frame. On an MX copy its worst points, about 20 um from its interface edge, would be summed at the die's edge instead of at the band.
+     - high
+     - Each placement's orientation is recorded, and the currents and the summed map go through one transform for R0, MX, MY and R180. `sum` fails when its frame puts more than 1% of a partition's power on other landings than the map step did.
+     - `make ir-maps-frame` (every placement fails in each wrong mirror), run i01
+   * - R29
+     - The derivative shares the strip's make files and scripts. An edit to a script that the 1.0 or 1.1 build runs would make make rebuild the released layouts from it, and `frozen` could not see the change, since its start is the rebuilt 1.0 database.
+     - high
+     - The derivative's own steps are files of their own in `square/`, and it calls the strip's scripts with other settings. The shared files that changed are checks only (`flow/check_floorplan.tcl` takes the plan's script from a setting, `flow/ir_maps.*` the frame, `checks/sim.mk` the patched files), and their reports on the strip equal e06's. `eco/compare_builds.py` compares a build's release files with the committed SHA-256 of r05 and r06.
+     - `make compare-release` on a fresh build of the current commit; the strip's floorplan report and IR maps equal e06's (run i01)
+   * - R30
+     - The stream reads the top's DEF with a relative path to the partition's LEF, which KLayout counts from the DEF's folder. It finds no LEF for the partition and places a size-less stand-in, which is right for R0. An MX copy then hangs 121.5 um below its place, and the derivative's first GDS reached y = -115.29 um, which sign-off's `lvs` found (`u_head2` and `u_head3` not at their places).
+     - high
+     - The derivative's stream gives the partition's LEF with its full path, and the stream log has no "Macro not found" line. The strip's stream is unchanged, since all its copies are R0.
+     - the views' GDS check (`flow/check_gds.py`, now with each copy's orientation), which fails on the first stream with the extent and the places of both MX copies; sign-off `lvs`

@@ -323,6 +323,138 @@ The first synthesis gave 43,750 instances for `pucch_head` at `LANES` = 5 and 56
 
 The lane, `lane_energy`, `lane_ctrl` and `nrg_out` rows are parts of `search`. The partition's unit figures come from a quick synthesis against the typical Liberty, so they add up to less than the flow's 43,750.
 
+Near-square derivative
+----------------------
+
+A second chip floorplan has no room for the strip's 700 um. For it we build the same detector in a near-square outline, `pucch_top_square`, with the function of release 1.1 and two rows of two partitions. The partition is the released one, byte for byte. Only the top is laid out again, from the synthesis of 1.1's patched sources, and signed off as its own level (`signoff/pucch_top_square.toml`). Release 1.1 stays the signed-off strip.
+
+Outline
+~~~~~~~
+
+The outline follows from the partition's 137.808 x 121.5 um and the 50 um bump pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - across, west to east
+     - um
+     - up, south to north
+     - um
+   * - end channel
+     - 7.488
+     - south margin (23 rows)
+     - 6.21
+   * - `u_head2` below `u_head0`
+     - 137.808
+     - south row, `u_head2` and `u_head3` placed MX
+     - 121.5
+   * - channel
+     - 9.456
+     - band (200 rows)
+     - 54.0
+   * - `u_head3` below `u_head1`
+     - 137.808
+     - north row, `u_head0` and `u_head1` placed R0
+     - 121.5
+   * - end channel
+     - 7.44
+     - north margin (23 rows)
+     - 6.21
+   * - die
+     - 300.0
+     - die
+     - 309.42
+
+The die is 300 x 309.42 um, 92,826 um2, with an aspect of 0.970 (limits 0.8 to 1.25 and 98,000 um2). The width is the smallest whole number of 50 um bump steps that holds two partitions, a channel and two end channels. The channels between partitions are the strip's 9.456 um, which keep every partition's x a multiple of 0.192 um, so that its M5 pins and M7 straps stay on the top's tracks. The margins are the strip's north margin, 18 free rows outside the halos for the ingress port buffers, here on both edges.
+
+Each partition's interface edge (its south edge, which holds `clk`, `rst_n` and the 112 other interface pins) faces the band: the north row is placed R0 and the south row MX. The ingress pins then face the die's north and south edges.
+
+Band
+~~~~
+
+The band holds the top's logic and its three SRAMs. The sum buffer's two macros face each other across the middle of the band, `u_sum_buf.u_sram0` MY with its pins east and `u_sum_buf.u_sram1` R0 with its pins west, 24.4 um apart, and the report queue's macro stands MY near the east end, facing the stream pins. The macros are 42 um high, and with their halos they leave 3.84 um of rows above and below. Their x is the strip's phase of the 2.7 um M5 pitch (2.352 um for MY, 0.32 um for R0), since at other phases an M5 strap fell on a macro's edge and pdngen dropped its vias onto the M4 rails (run q01).
+
+The band's rows cover 51.84 um of height by 300 um, 15,550 um2, against about 3,550 um2 of placed cells and 2,110 um2 of macros. Global placement keeps the top's cells in the band, and only legalization puts port buffers and repeaters into the margins and channels. The energy path keeps the architecture's four cycles from each partition's output register to the four-way sum: the RTL, with its two channel stages, is 1.1's.
+
+Bumps
+~~~~~
+
+The bumps are the strip's staggered VDD/VSS array at 50 um pitch on M9, here in six rows 50 um apart that cover the whole height, centred on the die (y = 29.71 to 279.71 um). Along a row the pads alternate VDD and VSS, and each row is offset 25 um from the one below and starts with the other rail. `square/bumps.py` writes `square/pucch_top_square_bumps.toml` from the die size. M8 and M9 carry only the mesh, as in the strip (`flow/pdn_top.tcl` with the same settings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - pads
+     - pads over each partition, VDD and VSS
+   * - strip, 700 x 139.86 um
+     - 28 in 2 rows
+     - 3 and 3
+   * - derivative, 300 x 309.42 um
+     - 36 in 6 rows
+     - 3 and 3
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - place
+   * - `ing0_*`, `ing1_*`
+     - north, M5
+     - within 14 um of the middle of their partition
+   * - `ing2_*`, `ing3_*`
+     - south, M5
+     - within 14 um of the middle of their partition
+   * - `clk`, `rst_n`
+     - north, M5
+     - in the channel between `u_head0` and `u_head1`, above the middle of the band
+   * - `cmd_*`, `rpt_*`
+     - east, M4
+     - within the band's height
+   * - JTAG, `test_mode`, `scan_en`, `scan_in[*]`, `scan_out[*]`
+     - west, M4
+     - within the band's height
+
+The budgets are the strip's: 900 ps for the ingress ports against the pin, 550 ps for the streams and 6 ns for JTAG against the registers' mean clock arrival.
+
+Clock tree
+~~~~~~~~~~
+
+`square/cts.tcl` builds the top's tree. The root sits under the `clk` pin on the north edge, and its drop runs down the channel between `u_head0` and `u_head1` to the middle of the band, about 150 um, with a buffer every 60 um. There the partitions' tree and the registers' hub part. The partitions' pins are clocked 251.8 ps (SS) ahead of their registers, the middle of the clock tree paths of the partition's model. Their tree is a branch along the band's middle to each column of partitions (`u_head0` over `u_head2`, `u_head1` over `u_head3`), and one buffer beside each pin. The tree builder clusters the top's registers under the hub, and the SRAMs join the nearest leaf through a buffer of their own, as in the strip. Delay buffers bring the top's registers and each partition's registers to the latest of them at SS.
+
+Scan is the strip's: four chains of the top's flops, stitched after placement, ordered by clock leaf after the tree (`flow/scan_stitch.tcl`, `flow/scan_order.tcl`), beside the partitions' eight chains on the compacted outputs.
+
+Release run
+~~~~~~~~~~~
+
+One make (`make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release release-square`) builds the partition and the derivative from a clean checkout cloned where it runs. The plan below is r06's timeline for the partition with the derivative's stage times of its first build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - planned
+   * - partition, synthesis to the end of the detailed route
+     - 0:00 to 2:00
+   * - partition, ECO and its route, views
+     - 2:00 to 3:40
+   * - derivative, synthesis of the patched RTL and scan, beside the partition
+     - 0:00 to 0:15
+   * - derivative, floorplan to the end of the detailed route on the partition's routed views
+     - 2:00 to 3:00
+   * - derivative, ECO on the partition's final views, fill, stream
+     - 3:40 to 4:00
+   * - partition sign-off (`-j 4`)
+     - 3:40 to 4:30
+   * - derivative's project checks, three at a time
+     - 4:00 to 4:50
+   * - derivative sign-off (`-j 10`), after the partition's verdict
+     - 4:30 to 5:20
+
 Verification
 ------------
 

@@ -61,6 +61,9 @@ if {[llength [join $planned]] == 2 && !([near $width [lindex $planned 0]] && [ne
     fail "outline $width x $height um, settings give [join $planned { x }] um"
 }
 
+# The strip's plan unless CHECK_PLAN names the script of another top.
+set plan [expr {[info exists ::env(CHECK_PLAN)] ? $::env(CHECK_PLAN) : "strip"}]
+
 # STRIP
 # Five times as long as high, within one 25 um step of the bump columns, since
 # the length must be a whole number of steps. With the south channel, the north
@@ -71,7 +74,7 @@ set channel_max 12.0
 set end_channel_min 8.0
 set south_channel_min 12.0
 set north_margin_min 6.0
-if {$level ne "pucch_head"} {
+if {$level ne "pucch_head" && $plan eq "strip"} {
     puts [format "aspect %.3f, length %.3f um against five heights %.3f um" [expr {$width / $height}] $width [expr {5 * $height}]]
     if {abs($width - 5 * $height) > $bump_step} {
         fail [format "length %.3f um is more than %.0f um from five times the height (%.3f um)" $width $bump_step [expr {5 * $height}]]
@@ -170,7 +173,7 @@ if {$level eq "pucch_head"} {
         if {[[$inst getMaster] getName] ne "pucch_head" && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
             fail "macro [$inst getName] is not fixed"
         }
-        if {[[$inst getMaster] getName] eq "pucch_head" && [$inst getOrient] ne "R0"} {
+        if {$plan eq "strip" && [[$inst getMaster] getName] eq "pucch_head" && [$inst getOrient] ne "R0"} {
             fail "partition [$inst getName] is placed [$inst getOrient], not R0"
         }
     }
@@ -233,7 +236,7 @@ foreach bterm [$block getBTerms] {
         } elseif {$side ne "south"} {
             fail "pin $name on the $side edge, not the south edge"
         }
-    } else {
+    } elseif {$plan eq "strip"} {
         if {[regexp {^ing(\d)_} $name -> head]} {
             set span [[$block findInst u_head$head] getBBox]
             set middle [um [expr {([$span xMin] + [$span xMax]) / 2}]]
@@ -253,6 +256,10 @@ foreach bterm [$block getBTerms] {
             fail "pin $name on the $side edge, not the north edge"
         }
     }
+}
+
+if {$level ne "pucch_head" && $plan ne "strip"} {
+    source $plan
 }
 
 # SCAN CHAINS

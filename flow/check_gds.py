@@ -34,7 +34,8 @@ def main():
     parser.add_argument("--block", help="the partition's cell, placed in this layout")
     parser.add_argument("--block-gds", help="the partition's own stream")
     parser.add_argument("--block-x", nargs="*", type=float, default=[])
-    parser.add_argument("--block-y", type=float)
+    parser.add_argument("--block-y", nargs="*", type=float, default=[], help="one y for every copy, or one for each")
+    parser.add_argument("--block-orient", nargs="*", choices=["R0", "MX"], default=[], help="R0 for every copy unless given")
     args = parser.parse_args()
     failures = []
 
@@ -64,17 +65,22 @@ def main():
             failures.append(f"cell {name} is empty")
 
     # PARTITION
-    # Four copies at the floorplan's places, R0, each the partition's own stream.
+    # The copies at the floorplan's places, each the partition's own stream. A
+    # copy placed MX (KLayout's m0, code 4) has its origin at the top of its outline.
     if args.block:
+        block = layout.cell(args.block)
         places = sorted(
             (round(inst.dcplx_trans.disp.x, 3), round(inst.dcplx_trans.disp.y, 3), str(inst.dcplx_trans.rot()), inst.dcplx_trans.is_mirror())
             for inst in top.each_inst() if inst.cell.name == args.block)
-        expected = sorted((x, args.block_y, "0", False) for x in args.block_x)
+        ys = args.block_y * len(args.block_x) if len(args.block_y) == 1 else args.block_y
+        orients = args.block_orient or ["R0"] * len(args.block_x)
+        block_top = block.dbbox().top if block is not None else 0.0
+        expected = sorted((x, round(y + (block_top if orient == "MX" else 0.0), 3), "4" if orient == "MX" else "0", orient == "MX")
+                          for x, y, orient in zip(args.block_x, ys, orients))
         print(f"{args.block} placed at {', '.join(f'{x} {y}' for x, y, _, _ in places)}")
-        if [(x, y, rot, mirror) for x, y, rot, mirror in places] != [(x, y, "0", False) for x, y, _, _ in expected]:
+        if len(ys) != len(args.block_x) or len(orients) != len(args.block_x) or places != expected:
             failures.append(f"{args.block} placed at {places}, expected {expected}")
 
-        block = layout.cell(args.block)
         own = db.Layout()
         own.read(args.block_gds)
         own_tops = [cell.name for cell in own.top_cells()]

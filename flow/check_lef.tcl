@@ -87,6 +87,8 @@ foreach x $::env(HEAD_X) {
     lappend head_middles [expr {$x + $::env(HEAD_WIDTH) / 2.0}]
 }
 lassign $::env(TOP_REGION) region_west - region_east
+# The edge of each head's ingress pins, north for every head of the strip
+set ingress_sides [expr {[info exists ::env(INGRESS_SIDES)] ? $::env(INGRESS_SIDES) : {north north north north}}]
 set supply_layer [expr {$level eq "pucch_head" ? "M7" : "M9"}]
 set sides {}
 set pins {}
@@ -128,8 +130,8 @@ foreach mterm [$master getMTerms] {
         set layer [dict get {north M5 south M5 east M4 west M4 inside -} $side]
         if {[regexp {^ing(\d)_} $name -> head]} {
             set middle [lindex $head_middles $head]
-            if {$side ne "north" || abs($x - $middle) > 14} {
-                fail "ingress pin $name on the $side edge at x $x, not above the middle of u_head$head ($middle)"
+            if {$side ne [lindex $ingress_sides $head] || abs($x - $middle) > 14} {
+                fail "ingress pin $name on the $side edge at x $x, not beside the middle of u_head$head ($middle)"
             }
         } elseif {$name in {clk rst_n}} {
             if {$side ne "north" || $x < $region_west || $x > $region_east} {

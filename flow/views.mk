@@ -93,7 +93,7 @@ $(VIEW_CHECKS)/gds_pucch_top.ok: $(VIEWS)/pucch_top.gds $(VIEWS)/pucch_head.gds 
 	@mkdir -p $(@D)
 	$(PYTHON) flow/check_gds.py --gds $< --top pucch_top --outline $(DIE_WIDTH) $(DIE_HEIGHT) \
 	  --empty fakeram_256x64 --block pucch_head --block-gds $(VIEWS)/pucch_head.gds \
-	  --block-x $(HEAD_X) --block-y $(HEAD_Y) 2>&1 | tee $(VIEW_CHECKS)/gds_pucch_top.txt
+	  --block-x $(HEAD_X) --block-y $(HEAD_Y) $(if $(HEAD_ORIENT),--block-orient $(HEAD_ORIENT)) 2>&1 | tee $(VIEW_CHECKS)/gds_pucch_top.txt
 	touch $@
 
 define view_timing

@@ -63,12 +63,14 @@ foreach iterm [[$block findNet clk] getITerms] {
 
 # TRUNKS
 # A buffer every step along a path; each takes over the loads of the one before.
+# Nets get names of their own, since a net and a buffer of the same name make
+# the SPEF's internal nodes read as pins of the buffer (STA-1652).
 proc lay_trunk {loads points buffer name} {
     set pins [lmap iterm $loads {get_pins [pin_name $iterm]}]
     set index 0
     foreach point $points {
         insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-            -location [lmap value $point {format %.3f $value}] -buffer_name ${name}_$index -net_name ${name}_$index
+            -location [lmap value $point {format %.3f $value}] -buffer_name ${name}_$index -net_name ${name}_${index}_net
         incr index
     }
     return [get_nets -of_objects [lindex $pins 0]]
@@ -175,7 +177,7 @@ foreach inst $srams {
     set box [$inst getBBox]
     set outside [expr {$x > ([$box xMin] + [$box xMax]) / 2000.0 ? 2.5 : -2.5}]
     insert_buffer -buffer_cell $trunk_buffer -net [get_nets [$best getName]] -load_pins [get_pins "[$inst getName]/clk"] \
-        -location [list [format %.3f [expr {$x + $outside}]] [format %.3f $y]] -buffer_name clk_sram -net_name clk_sram
+        -location [list [format %.3f [expr {$x + $outside}]] [format %.3f $y]] -buffer_name clk_sram -net_name clk_sram_net
     puts [format "sram %s on %s through its own buffer, leaf driver %.1f um away" [$inst getName] [$best getName] $best_distance]
 }
 
@@ -205,7 +207,7 @@ proc delay_branch {net count buffer name} {
     set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] {expr {$value / 1000.0 + 0.5}}]
     for {set k 0} {$k < $count} {incr k} {
         insert_buffer -buffer_cell $buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
-            -location $location -buffer_name $name -net_name $name
+            -location $location -buffer_name $name -net_name ${name}_net
     }
 }
 

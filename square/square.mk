@@ -114,10 +114,13 @@ $(SQ)/final.odb: $(SQ)/final.sha
 	$(SQ_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/logs/final.log
 $(SQ)/final.def $(SQ)/final.v $(SQ)/final_pg.v $(SQ)/final.spef: $(SQ)/final.odb ;
 
-# The ECO's stream, which writes each cell once.
-$(SQ)/final.gds: $(SQ)/final.odb eco/gds_eco.py eco/check_gds_cells.py flow/gds.py $(HEAD)/final.gds
+# The ECO's stream, which writes each cell once. The stream counts a relative
+# LEF path from the DEF's folder and, finding no LEF for the partition, places a
+# size-less stand-in: right for R0, but an MX copy then hangs below its place.
+# The partition's LEF is therefore given in full.
+$(SQ)/final.gds: $(SQ)/final.odb eco/gds_eco.py eco/check_gds_cells.py flow/gds.py $(HEAD)/final.gds $(HEAD)/pucch_head.lef
 	$(PYTHON) eco/gds_eco.py --def $(SQ)/final.def --tech $(KLAYOUT_TECH) --top pucch_top \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(HEAD)/pucch_head.lef --gds $(GDS_FILES) $(HEAD)/final.gds \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(abspath $(HEAD)/pucch_head.lef) --gds $(GDS_FILES) $(HEAD)/final.gds \
 	  --empty fakeram_256x64 --out $@ 2>&1 | tee $(@D)/logs/gds.log
 	$(PYTHON) eco/check_gds_cells.py --gds $@ --top pucch_top --library $(GDS_FILES) $(HEAD)/final.gds \
 	  2>&1 | tee $(@D)/logs/check_gds_cells.log
@@ -128,6 +131,56 @@ $(SQ)/final.png: $(SQ)/final.odb flow/image.tcl
 	$(SQ_ENV) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl > /dev/null 2>&1
 
 square: $(SQ)/final.gds $(SQ)/pucch_top.lef $(SQ)/final.png
+
+# VIEWS
+# The hand-off views as views.mk makes them, with the derivative as the top, in
+# a folder of their own. The checks take the derivative's outline, its
+# partitions' places and orientations, the channel that clk and rst_n enter by,
+# and the ingress edges.
+SQ_VIEWS := $(SQ)/views
+SQ_CLOCK_CHANNEL := 145.296 181.71 154.752 303.21
+square-views: $(SQ)/final.gds $(SQ)/pucch_top.lef
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) VIEW_TOP=$(SQ) VIEWS=$(SQ_VIEWS) VIEW_CHECKS=$(SQ)/checks/views \
+	  DIE_WIDTH=$(SQUARE_WIDTH) DIE_HEIGHT=$(SQUARE_HEIGHT) HEAD_X="$(SQUARE_HEAD_X)" HEAD_Y="$(SQUARE_HEAD_Y)" \
+	  HEAD_ORIENT="R0 R0 MX MX" TOP_REGION="$(SQ_CLOCK_CHANNEL)" INGRESS_SIDES="north north south south" check-views
+
+# OWN CHECKS
+# The project's checks on the derivative's database and netlists, reports in
+# build/checks_square: the floorplan against the derivative's plan, flat timing,
+# the IR maps of the four placements over its own bumps with the frame test,
+# scan shift, four-state simulation of the patched RTL and of the netlists,
+# and BIST.
+SQ_CHECKS := build/checks_square
+SQ_CHECK_JOBS ?= 3
+square-checks: $(SQ)/final.gds $(ECO_TREE)/src.ok
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) TOP_BUILD=$(SQ) TOP_ODB=$(SQ)/final.odb BIST_TOP=$(SQ)/final.v \
+	  CHECKS=$(SQ_CHECKS) CHECKS_OUT=$(SQ_CHECKS) CHECK_PLAN=square/check_plan.tcl \
+	  DIE_WIDTH=$(SQUARE_WIDTH) DIE_HEIGHT=$(SQUARE_HEIGHT) BUMP_MAP=square/pucch_top_square_bumps.toml \
+	  XSIM_RTL_REPLACE="$(foreach file,$(ECO_CHANGED_RTL),$(file)=$(ECO_SRC)/$(file))" own-checks ir-maps-frame
+
+# SIGN-OFF
+# After the partition's, since the check levels reads its verdict. The project's
+# checks run beside it in a make of their own.
+.PHONY: square-views square-checks signoff-square signoff-square-checks release-square
+signoff-square: $(SQ)/final.gds signoff-head
+	@mkdir -p build/signoff; rm -f build/signoff/pucch_top_square.failed
+	signoff run signoff/pucch_top_square.toml --out build/signoff/pucch_top_square -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) \
+	  || touch build/signoff/pucch_top_square.failed
+signoff-square-checks: $(SQ)/final.gds
+	@mkdir -p build/signoff; rm -f build/signoff/own-checks-square.failed
+	$(MAKE) -j $(SQ_CHECK_JOBS) square-checks || touch build/signoff/own-checks-square.failed
+
+# The partition and the derivative from RTL to GDS, both sign-off runs and the
+# project's checks; the target fails at the end if any of them did.
+release-square: signoff-head signoff-square signoff-square-checks square-views
+	@failed="$$(cd build/signoff && ls pucch_head.failed pucch_top_square.failed own-checks-square.failed 2>/dev/null | tr '\n' ' ')"; \
+	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
+
+# CI runs the derivative's lock and design checks; its bench is the 1.1 top's,
+# which ci-eco runs.
+.PHONY: ci-square
+ci-square: eco-src
+	signoff run signoff/pucch_top_square.toml --only lock,design -j 2 --out build/signoff/pucch_top_square.ci
 
 # BUMPS
 # The bump map for the derivative's drop analysis, committed with its generator.
