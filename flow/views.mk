@@ -20,7 +20,8 @@ VIEW_OKS   := $(foreach level,pucch_head pucch_top,$(VIEW_CHECKS)/lef_$(level).o
 
 # LAYOUT, NETLISTS AND PARASITICS
 # Taken as the flow wrote them. ASAP7 has one set of extraction rules, so one
-# SPEF serves every corner.
+# SPEF serves every corner. The SPEF is put in order of names and loses its
+# date, so that two builds of one layout hand off the same file.
 define view_copies
 $(VIEWS)/$(1).gds: $(2)/final.gds
 	@mkdir -p $$(@D)
@@ -31,9 +32,9 @@ $(VIEWS)/$(1).v: $(2)/final.v
 $(VIEWS)/$(1)_pg.v: $(2)/final_pg.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
-$(VIEWS)/$(1).spef: $(2)/final.spef
+$(VIEWS)/$(1).spef: $(2)/final.spef flow/sort_spef.py
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	python3 flow/sort_spef.py $$< --out $$@
 $(VIEWS)/$(1).lef: $(2)/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
@@ -44,15 +45,27 @@ $(eval $(call view_copies,pucch_top,$(VIEW_TOP)))
 # TIMING MODELS
 # The partition's models are the ones that the top was built and signed off
 # with. The top's are written here from its database, one corner a session, on
-# the partition's model of the same corner.
-$(VIEWS)/pucch_head_%.lib: $(VIEW_HEAD)/pucch_head_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-$(VIEWS)/pucch_top_%.lib: $(VIEW_TOP)/final.odb $(VIEW_TOP)/final.spef $(VIEW_HEAD)/pucch_head_%.lib \
-  flow/timing_model.tcl flow/block_view.tcl flow/platform.tcl constraints/pucch_top.sdc
-	@mkdir -p $(@D) $(VIEW_CHECKS)/logs
-	FLOW_DIR=flow TOP=pucch_top OUT=$(VIEW_TOP) SDC=constraints/pucch_top.sdc BLOCK_LIBS=$(VIEW_HEAD)/pucch_head_$*.lib \
-	  MODEL_CORNER=$* MODEL_FILE=$@ $(VIEW_OPENROAD) flow/timing_model.tcl > $(VIEW_CHECKS)/logs/pucch_top_$*_model.log 2>&1
+# the partition's hand-off model of the same corner. The writer puts a pin's
+# timing groups in the order of their clocks' addresses and sums the area in
+# single precision in the order of instance numbers, so every model is handed
+# off with its groups sorted and the area of flow/model_area.tcl.
+VIEW_MODELS := $(VIEW_CHECKS)/models
+view_area = FLOW_DIR=flow OUT=$(1) TOP=$(2) MODEL_CORNER=$(3) MODEL_AREA=$(VIEW_MODELS)/$(2)_$(3)_area.txt $(4) \
+  $(VIEW_OPENROAD) flow/model_area.tcl > $(VIEW_CHECKS)/logs/$(2)_$(3)_area.log 2>&1
+
+$(VIEWS)/pucch_head_%.lib: $(VIEW_HEAD)/pucch_head_%.lib $(VIEW_HEAD)/final.odb flow/model_area.tcl flow/sort_model.py \
+  flow/platform.tcl
+	@mkdir -p $(@D) $(VIEW_CHECKS)/logs $(VIEW_MODELS)
+	$(call view_area,$(VIEW_HEAD),pucch_head,$*,)
+	python3 flow/sort_model.py $< --area-file $(VIEW_MODELS)/pucch_head_$*_area.txt --out $@
+$(VIEWS)/pucch_top_%.lib: $(VIEW_TOP)/final.odb $(VIEW_TOP)/final.spef $(VIEWS)/pucch_head_%.lib \
+  flow/timing_model.tcl flow/block_view.tcl flow/platform.tcl flow/model_area.tcl flow/sort_model.py constraints/pucch_top.sdc
+	@mkdir -p $(@D) $(VIEW_CHECKS)/logs $(VIEW_MODELS)
+	FLOW_DIR=flow TOP=pucch_top OUT=$(VIEW_TOP) SDC=constraints/pucch_top.sdc BLOCK_LIBS=$(VIEWS)/pucch_head_$*.lib \
+	  MODEL_CORNER=$* MODEL_FILE=$(VIEW_MODELS)/pucch_top_$*.lib $(VIEW_OPENROAD) flow/timing_model.tcl \
+	  > $(VIEW_CHECKS)/logs/pucch_top_$*_write.log 2>&1
+	$(call view_area,$(VIEW_TOP),pucch_top,$*,BLOCK_LIBS=$(VIEWS)/pucch_head_$*.lib)
+	python3 flow/sort_model.py $(VIEW_MODELS)/pucch_top_$*.lib --area-file $(VIEW_MODELS)/pucch_top_$*_area.txt --out $@
 
 # CONSTRAINTS
 # One file per mode, written from the level's SDC read with that mode on its
