@@ -1,7 +1,7 @@
 Whistler-PUCCH integration notes
 ================================
 
-Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. Release 1.0 is signed off, and release 1.1, in work, changes only the top's logic (see Release 1.1 and Sign-off status). Each figure below names its run in `runs/`.
+Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. Release 1.0 and release 1.1, which changes only the top's logic, are signed off (see Release 1.1 and Sign-off status), and a near-square derivative is in work (see Near-square derivative). Each figure below names its run in `runs/`.
 
 Outline
 -------
@@ -410,6 +410,73 @@ Points to note in these views:
    * - SDC
      - each SDC on the hand-off netlist and SPEF at SS and FF in sta
      - all four repeat the setup and hold WNS, TNS and endpoint count of the level's own SDC exactly
+
+Near-square derivative
+----------------------
+
+`pucch_top_square` is the same detector with the function of release 1.1 in a near-square outline, for a floorplan with no room for the strip. The chip sees the same ports, clocks, budgets, test access and behaviour as release 1.1. What differs is the outline, the places of the pins and the bump map. It is signed off on one build (run q02) and not yet released.
+
+.. list-table:: Outline and partitions (`square/square.mk`)
+   :header-rows: 1
+
+   * - item
+     - value (um)
+   * - die
+     - 300 x 309.42 (aspect 0.970, 92,826 um2)
+   * - `u_head0`, `u_head1`, lower left corner, R0
+     - x 7.488 and 154.752, y 181.71
+   * - `u_head2`, `u_head3`, lower left corner, MX
+     - x 7.488 and 154.752, y 6.21
+   * - band, with the top's logic and three SRAMs
+     - y 127.71 to 181.71, the whole width
+   * - channel between the partitions of a row
+     - 9.456 wide
+   * - north and south margins
+     - 6.21 high (23 rows), holding the ingress port buffers
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - `ing0_*`, `ing1_*` (69 pins per head)
+     - north
+     - M5
+     - within 14 um of the middle of `u_head0` (x 76.392) and `u_head1` (x 223.656)
+   * - `ing2_*`, `ing3_*`
+     - south
+     - M5
+     - within 14 um of the middle of `u_head2` (x 76.392) and `u_head3` (x 223.656)
+   * - `clk`, `rst_n`
+     - north
+     - M5
+     - in the channel between `u_head0` and `u_head1`
+   * - `cmd_*`, `rpt_*`
+     - east
+     - M4
+     - within the band
+   * - `tck`, `tms`, `tdi`, `tdo`, `trst_n`, `test_mode`, `scan_en`, `scan_in[11:0]`, `scan_out[19:0]`
+     - west
+     - M4
+     - within the band
+
+The LEF of run q02 has 140 signal pins on the north edge, 138 on the south, 102 on the east and 39 on the west. The head ingress groups span x 64.48 to 71.00 (heads 0 and 2) and 211.74 to 218.27 (heads 1 and 3), `clk` is at x 153.18 and `rst_n` at x 150.01, and the end pins lie between y 149.8 and 159.5 on the east end and 153.2 and 179.5 on the west end. Pin positions can move from pass to pass within the rules of the table. Supply enters only through 36 pads of 20 um on M9 in six rows 50 um apart (y 29.71 to 279.71), each row offset by 25 um from the one below and starting with the other rail (`square/pucch_top_square_bumps.toml`, from `square/bumps.py`). Each partition lies under three pads of each rail, as in the strip. The M8 and M9 mesh is the strip's.
+
+.. list-table:: Power and drop (run q02, estimates: the SRAM has only a typical view)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - sign-off power at the workload, each partition at its own run's power
+     - 127.8 mW
+   * - static drop of the top from the bumps, sign-off
+     - 0.948% (6.63 mV)
+   * - worst placement, partition and top summed at the plan's 160 mW (`u_head0` VDD)
+     - 1.220%, 1.524% at 1.25 times
+
+`make square-views` writes the derivative's hand-off views into `build/pucch_top_square/views`: the same files as the strip's (see Hand-off views), with `pucch_top.gds`, `.lef`, `.v`, `_pg.v`, `.spef`, the models at SS, TT and FF and the SDC of both modes of the derivative, and the partition's views. All 14 checks of the views passed in q02. In the GDS the south partitions are placed mirrored (KLayout's m0), with their origin at the top of their outline.
 
 Release 1.1
 -----------

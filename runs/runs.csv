@@ -78,3 +78,9 @@ c14,ff696f6,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 33 
 r06,cc6f204,pucch_head,signoff,0.003,,0.002,,0,16744,,release 1.1 from a clean checkout (make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release signoff; 13:34 to 18:43): SIGNOFF PASS 28 checks; lock not applicable in the scratch clone and LOCK PASS by signoff lock; netlist DEF LEF equal to r05
 r06,cc6f204,pucch_top_eco,signoff,0.023,,0.004,,0,97902,,SIGNOFF PASS 30 checks with --release; final.v and final.def equal to e06; 100 of 101 figures equal to e06; every project check on the ECO's netlists passed; views 14 of 14
 c15,100972f,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 19 min on a quiet machine after the release run
+q01,ee31d7f,pucch_top_square,grt,0.007,0.000,0.009,0,,72259,,near-square derivative through global route on the partition's early views: no overflow; SRAMs moved to the strip's M5 phases after 55 PDN-0110 vias were dropped
+q02,bebcbe9,pucch_top_square,signoff,0.026,,0.004,,0,92826,20398,full build and signoff run --record: SIGNOFF PASS 29 checks; every project check passed; views 14 of 14; first build failed parasitics and lvs (tree nets named as their buffers; MX copies streamed without the partition's LEF)
+q02,bebcbe9,pucch_head,signoff,0.003,,0.002,,0,16744,,partition signed off again on its re-streamed GDS for the derivative's levels check: SIGNOFF PASS 29 checks
+i01,c7f14bf,pucch_top_eco,ir-maps,,,,,,,,IR maps with orientations: the strip's 57 figures equal e06's; an MX copy sums its worst points at the band; every wrong mirror fails the frame test
+v02,55574f1,both,views,,,,,,,,views repeat byte for byte between builds of e06 and r06 apart from GDS dates: sorted model groups; exact area; SPEF in name order
+e07,b604171,pucch_top_eco,markers,,,,,,,,140 clock-spacing markers are 1.0 tapered pin ends read back under the tree's rule; drawn gaps 18 to 34 nm in both GDS

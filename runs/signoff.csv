@@ -43,3 +43,18 @@ pucch_top_eco,setup_slack_ns,0.023268
 pucch_top_eco,synth_cells,18431
 pucch_top_eco,timed_endpoints,17934
 pucch_top_eco,wire_length_um,232679
+pucch_top_square,bench_slot_cycles,62312
+pucch_top_square,cell_area_um2,2946.18
+pucch_top_square,core_area_um2,92654.7
+pucch_top_square,die_area_um2,92826
+pucch_top_square,die_aspect,0.969556
+pucch_top_square,excepted_endpoints,7618
+pucch_top_square,exceptions,17
+pucch_top_square,hold_slack_ns,0.003682
+pucch_top_square,max_delays_ns,33.0345
+pucch_top_square,period_ns,1
+pucch_top_square,power_mw,127.833
+pucch_top_square,setup_slack_ns,0.025546
+pucch_top_square,synth_cells,18431
+pucch_top_square,timed_endpoints,17933
+pucch_top_square,wire_length_um,140155

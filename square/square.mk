@@ -161,7 +161,7 @@ square-checks: $(SQ)/final.gds $(ECO_TREE)/src.ok
 # SIGN-OFF
 # After the partition's, since the check levels reads its verdict. The project's
 # checks run beside it in a make of their own.
-.PHONY: square-views square-checks signoff-square signoff-square-checks release-square
+.PHONY: square-picture square-views square-checks signoff-square signoff-square-checks release-square
 signoff-square: $(SQ)/final.gds signoff-head
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_top_square.failed
 	signoff run signoff/pucch_top_square.toml --out build/signoff/pucch_top_square -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) \
@@ -181,6 +181,16 @@ release-square: signoff-head signoff-square signoff-square-checks square-views
 .PHONY: ci-square
 ci-square: eco-src
 	signoff run signoff/pucch_top_square.toml --only lock,design -j 2 --out build/signoff/pucch_top_square.ci
+
+# PICTURES
+# The routed derivative and the IR maps of its four placements, for the README.
+SQ_IR_PICTURES := $(foreach i,0 1 2 3,doc/img/ir_square/ir_u_head$(i).png)
+square-picture: doc/img/pucch_top_square_routed.png $(SQ_IR_PICTURES)
+doc/img/pucch_top_square_routed.png: $(SQ)/final.png
+	convert $< -resize 900x -colors 64 -strip $@
+$(SQ_IR_PICTURES): doc/img/ir_square/%.png: $(SQ_CHECKS)/ir_maps.ok
+	mkdir -p $(@D)
+	cp $(SQ_CHECKS)/$*.png $@
 
 # BUMPS
 # The bump map for the derivative's drop analysis, committed with its generator.

@@ -8,6 +8,61 @@ The design is a strip in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): four identical ha
 
 The routed top `pucch_top` of run r04: four copies of `pucch_head` placed R0 from its abstract, the top region with its three SRAMs between the second and third, the south channel with the east-west buses and their registers, the ingress pins and their buffers along the north margin, command and report at the east end and test at the west. The routed partition is drawn further down.
 
+## Near-square derivative (in work)
+
+The same detector with the function of release 1.1 in a near-square outline, `pucch_top_square`, for a chip floorplan with no room for the strip: two rows of two partitions, the north row R0 and the south row MX, with the top's logic and its three SRAMs in the band between them. The partition is the released one, byte for byte. The top is laid out afresh from the synthesis of 1.1's patched RTL (`square/`, plan section "Near-square derivative", review rows R25 to R30) and has its own sign-off configuration, `signoff/pucch_top_square.toml`, with its own locked limits and bump map and the bench, mutants and coverage of the 1.1 top.
+
+![routed derivative](doc/img/pucch_top_square_routed.png)
+
+The routed derivative of run q02: `u_head0` and `u_head1` in the north row, `u_head2` and `u_head3` mirrored in the south row, the band with the sum buffer's two SRAMs facing each other in its middle and the report queue's SRAM near the stream pins at the east end, JTAG and scan at the west end, the ingress pins on the north and south edges and `clk` in the channel between the north partitions.
+
+Run q02 built it once in a working checkout whose flow and derivative scripts are those of commit bebcbe9, and `signoff run --record` gave **SIGNOFF PASS pucch_top_square** (29 checks, `lock` among them), beside the partition's SIGNOFF PASS on the same build. Every project check passed, and so did all 14 checks of its views. It is not yet signed off as a release: the release run (`make release-square` from a clean checkout) is still to come.
+
+| target | specification | measured (q02) |
+|---|---|---|
+| outline | aspect 0.8 to 1.25, at most 98,000 um2 | 300 x 309.42 um, aspect 0.970, 92,826 um2 |
+| channels between partitions | at most 12 um | 9.456 um in both rows |
+| setup, func SS | 0 ps | +25.5 ps (`rpt_ready` to `rpt_data[36]_reg`) |
+| hold, func and shift FF | 0 ps | +3.7 ps (`sum_wr_data[9]_reg` to a sum buffer SRAM) |
+| slew at SS | at most 320 ps | 59.5 ps margin |
+| port registers against the mean clock arrival | at most 50 ps | 24.0 ps |
+| power, workload at TT | | 127.8 mW (estimate) |
+| static drop, sign-off | 1.8% at the top | 0.948% (6.63 mV) |
+| static drop, four placements (own check) | 2.4% at the workload (3% at 1.25 times), partition 0.6% | worst `u_head0` VDD 1.220%, 1.524% at 1.25 times; partition 0.567% |
+| mutants caught, all and control | 85% and 70% | 86.7% and 85.0% |
+| line and branch coverage | 90% | 99.80% and 99.66% |
+| `slot_cycles` | at most 71,400 | 62,312 |
+| routing markers | none | 0 |
+
+Summed drop of each placement, strip (r04) against the derivative (q02), at the workload and at 1.25 times, percent (own check `make ir-maps`; the derivative's maps in `doc/img/ir_square/`):
+
+| placement | strip VDD | strip VSS | derivative VDD | derivative VSS |
+|---|---|---|---|---|
+| `u_head0` | 1.376, 1.720 | 1.150, 1.437 | 1.220, 1.524 (R0) | 0.954, 1.192 |
+| `u_head1` | 1.253, 1.566 | 1.014, 1.268 | 1.153, 1.442 (R0) | 1.026, 1.283 |
+| `u_head2` | 1.077, 1.346 | 1.155, 1.443 | 1.083, 1.353 (MX) | 0.979, 1.223 |
+| `u_head3` | 1.618, 2.023 | 1.079, 1.349 | 1.131, 1.414 (MX) | 0.918, 1.148 |
+
+Worst paths of the derivative's sign-off (q02):
+
+```
+setup func  SS +0.0255 ns  rpt_ready -> rpt_data[36]_reg
+hold  func  FF +0.0037 ns  sum_wr_data[9]_reg -> u_sum_buf.u_sram1.u_mem
+hold  shift FF +0.0037 ns  sum_wr_data[9]_reg -> u_sum_buf.u_sram1.u_mem
+```
+
+### Closed for the derivative
+
+- Floorplan, pins, bumps, grid, placement, tree and routing by scripts driven by make (`square/square.mk`, build folder `build/pucch_top_square`), judged at global route before the first detailed route (run q01).
+- SIGNOFF PASS of one full build with `--record`, its figures in `runs/signoff.csv` (q02).
+- The project's checks on the derivative: floorplan against its plan, flat timing, the IR maps of the four placements with the mirrored frames, scan shift of all 20 outputs, four-state simulation, BIST of all 19 macros, and the stream's check of one top cell with each cell defined once.
+
+### Open for the derivative
+
+- The release run: one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release release-square` from a clean checkout cloned where it runs, planned to end within 5 h 20 min (plan, Release run).
+- A fresh build of 1.0 and 1.1 at the current commit, checked by `make compare-release` against the SHA-256 of r05 and r06. The shared files changed since r06 are make files and checks only, and no layout rule reads them, but that build has not been run.
+- The hold margin into the sum buffer's SRAM at FF is 3.7 ps, as thin as the strip's 4.1 ps.
+
 ## Release 1.1
 
 Release 1.1 mends a functional fault of the top's sequencer that release 1.0 left open. A head that misses slots can start slots of a bank whose older slots still wait for their search, so more than four slots can be open at once (up to 16). The 1.0 sequencer kept one record per slot number modulo 4 and sent every release to all four heads. A late report could then count for slot n + 4, a slot opened while four others waited shared the record of the slot four before it and stopped every later slot, and a release freed ring positions of a head that had missed the released slot (design review, R22 to R24). The corrected rules are in the interface note (Slot numbers, Order where requests meet, Correlation buffer).
@@ -65,6 +120,8 @@ The first layout's three failed checks (run e05) each had a fix in the scripts, 
 - The top is an ECO of its 1.0 layout, judged by `frozen` and by the equivalence with the synthesis of the patched RTL, and its GDS defines each cell once.
 - One `make signoff` from a clean checkout gave SIGNOFF PASS for the partition and the ECO with the release bars, and every project check passed (r06).
 - The 0.2 ps change of the worst paths is traced to coupling with wires that the ECO rerouted (run record e06).
+- The hand-off views repeat byte for byte between two builds of one layout, apart from the streams' dates: models with sorted groups and an exact area, and the SPEF in name order (run v02, `eco/compare_builds.py --strict --views`).
+- `make eco-checks` runs the RTL's four-state simulation on the patched copy of the files that the patch changes.
 - The 140 clock-spacing markers that the ECO's router reports are traced (run e07). 138 lie on 1.0 clock-tree wires that no ECO stage routed and two on a clock net that its first route laid again, all at pin ends that the 1.0 router tapered to the default spacing. The router reads the wires back without the taper and holds them to the clock rule's 36 nm. The drawn gaps in the 1.0 and 1.1 GDS are 18 to 34 nm, none under the LEF's 18 nm, and sign-off's `routing` and `drc` pass.
 
 ### Open in 1.1
@@ -73,9 +130,8 @@ The first layout's three failed checks (run e05) each had a fix in the scripts, 
 - The bench runs took 99 s in the ECO's sign-off against the 40 s that the command asks for. The check passes.
 - `drc` judges 196 of the die's 980 windows, as the command draws them.
 - The ECO's database holds the 45 clock nets that it did not route under the tree's double-spacing rule without the 1.0 route's taper at their pin ends, so a router session reads 140 clock-spacing markers there (run e07). The drawn gaps are those of 1.0.
-- The timing models and the top's SPEF come out with their groups and names in another order from run to run, so checksums of the top's views differ between two builds of the same layout.
-- `make eco-checks` simulates the 1.0 RTL in four states. The patched copy passed the same runs in a separate command (r06).
-- `lock` ran outside the release run's sign-off (r06).
+- `lock` was not applicable in r06's sign-off, because the clone lay where the command finds no locked limits. Release runs now clone where they run, as CI's checkout does; the next release run is the derivative's.
+- The flow's own timing models of the partition (`build/pucch_head/*.lib` and `pre/`) still come out with their groups in another order from session to session. Their rules follow the scripts' dates, so a make in a fresh checkout writes them again, and the top's stamps then see new content. The ECO's repair gave r06's database byte for byte with either order (run q02).
 
 ## Release 1.0
 
@@ -169,7 +225,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, mutants and coverage on both 1.0 levels, the lock, design and bench checks of the 1.1 top's configuration on the patched copy, the partition through placement with its floorplan and constraint checks, and `signoff --early` on both levels |
+| `make ci` | the test command (`.ci/run` calls it): bench, mutants and coverage on both 1.0 levels, the lock, design and bench checks of the 1.1 top's configuration on the patched copy, the lock and design checks of the derivative's, the partition through placement with its floorplan and constraint checks, and `signoff --early` on both levels |
 | `make place-head`, `make place-top` | each level through placement into `build/` |
 | `make route-head`, `make route-top` | each level through clock tree, routing, the ECO of the last violations, fill and GDS, with its views and picture |
 | `make views` | the hand-off views of both levels in `build/views`, each read back and checked (`make check-views`) |
@@ -178,10 +234,13 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | `make -j 3 signoff-1.0` | release 1.0 as it was signed off: both levels, the sign-off command on `pucch_head` and `pucch_top`, and the project's checks on the 1.0 databases |
 | `make eco`, `make eco-views` | the top's ECO into `build/pucch_top_eco`, and its hand-off views |
 | `make function-eco`, `make coverage-eco` | bench and mutants, and coverage, of the 1.1 top's configuration |
+| `make square`, `make square-views`, `make square-checks` | the near-square derivative to GDS in `build/pucch_top_square` on the partition's views, its hand-off views, and the project's checks on it (`build/checks_square`) |
+| `make -j 3 release-square` | the partition and the derivative from RTL to GDS, the sign-off command on both, the derivative's views and the project's checks; with `SIGNOFF_FLAGS=--release` and `THREADS=8`, the derivative's release run |
+| `make compare-release` | the build's partition, 1.0 top and 1.1 ECO files against the committed SHA-256 of r05 and r06 (`runs/r05_sha256.txt`, `runs/r06_sha256.txt`) |
 | `make cases` | regenerates `tests/cases` from the model |
 | `signoff run signoff/pucch_top.toml` | the sign-off of the top (`signoff/pucch_head.toml` for the partition) |
 
-`build/` may be a link to a scratch disk. Make reruns a stage when the content of its inputs changes.
+`build/` may be a link to a scratch disk. Make reruns a stage when the content of its inputs changes. A release run clones the repository where it runs, as CI does, so that the sign-off's `lock` finds the locked limits.
 
 ## Layout of the repository
 
@@ -191,6 +250,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | `tb/` | the top-level testbench |
 | `model/` | the bit-accurate model and the generator of `tests/cases` |
 | `constraints/` | SDC of each level, both modes |
+| `square/` | the near-square derivative: floorplan, placement, tree and global route scripts, its plan check, bump generator and map, and its make file |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, stream and the project's physical checks |
 | `checks/` | scan shift, four-state and memory BIST simulations |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`) |
