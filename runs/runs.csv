@@ -84,3 +84,5 @@ q02,bebcbe9,pucch_head,signoff,0.003,,0.002,,0,16744,,partition signed off again
 i01,c7f14bf,pucch_top_eco,ir-maps,,,,,,,,IR maps with orientations: the strip's 57 figures equal e06's; an MX copy sums its worst points at the band; every wrong mirror fails the frame test
 v02,55574f1,both,views,,,,,,,,views repeat byte for byte between builds of e06 and r06 apart from GDS dates: sorted model groups; exact area; SPEF in name order
 e07,b604171,pucch_top_eco,markers,,,,,,,,140 clock-spacing markers are 1.0 tapered pin ends read back under the tree's rule; drawn gaps 18 to 34 nm in both GDS
+c16,2b948e7,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 23 min with the derivative's lock and design checks
+x01,2b948e7,pucch_top_eco,rebuild,,,,,,,,1.0 top and 1.1 ECO built again on release 1.0's partition: routed.odb and both final netlists and DEFs equal to r05 and r06 (make compare-release)

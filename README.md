@@ -55,12 +55,12 @@ hold  shift FF +0.0037 ns  sum_wr_data[9]_reg -> u_sum_buf.u_sram1.u_mem
 
 - Floorplan, pins, bumps, grid, placement, tree and routing by scripts driven by make (`square/square.mk`, build folder `build/pucch_top_square`), judged at global route before the first detailed route (run q01).
 - SIGNOFF PASS of one full build with `--record`, its figures in `runs/signoff.csv` (q02).
+- 1.0 and 1.1 still build as released: at commit 2b948e7, on release 1.0's partition, the 1.0 top's routed database, netlist and DEF and the ECO's netlist and DEF came out byte for byte those of r05 and r06 (`make compare-release`, run x01). The partition itself was copied in, not rebuilt.
 - The project's checks on the derivative: floorplan against its plan, flat timing, the IR maps of the four placements with the mirrored frames, scan shift of all 20 outputs, four-state simulation, BIST of all 19 macros, and the stream's check of one top cell with each cell defined once.
 
 ### Open for the derivative
 
 - The release run: one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release release-square` from a clean checkout cloned where it runs, planned to end within 5 h 20 min (plan, Release run).
-- A fresh build of 1.0 and 1.1 at the current commit, checked by `make compare-release` against the SHA-256 of r05 and r06. The shared files changed since r06 are make files and checks only, and no layout rule reads them, but that build has not been run.
 - The hold margin into the sum buffer's SRAM at FF is 3.7 ps, as thin as the strip's 4.1 ps.
 
 ## Release 1.1
