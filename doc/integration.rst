@@ -270,7 +270,7 @@ Test
 JTAG
 ~~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0b0001. `tdo` is driven from a falling-edge flop and is 0 outside Shift-IR and Shift-DR. `trst_n` resets the TAP at once, without a `tck` edge, and may be held low whenever JTAG is unused.
+The controller, the instruction capture, the `tdo` timing and the test reset follow IEEE 1149.1. The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not implemented, and a code meant for either selects BYPASS like every other code not listed. The 4-bit instruction register captures 0b0001. `tdo` is driven from a falling-edge flop and is 0 outside Shift-IR and Shift-DR. `trst_n` resets the TAP at once, without a `tck` edge, and may be held low whenever JTAG is unused.
 
 .. list-table::
    :header-rows: 1

@@ -85,7 +85,7 @@ Top ports
      - in, in, in, out, in
      - 1 each
      - `tck`
-     - IEEE 1149.1 test access port
+     - JTAG test access port without boundary scan (see Test access port)
    * - `test_mode`
      - in
      - 1
@@ -266,7 +266,7 @@ There are two banks, selected by slot parity. A bank is in one of three states:
    * - in use
      - a head starts a slot of the bank's parity (the first element, flagged `ingN_first`)
 
-A bank in use does not count as loaded. SLOT_CFG may write a free or loaded bank. Its header makes the bank free and sets the bank's slot number at once. The payload words are written to the bank as they arrive, for as long as the packet has no error and the bank is not in use, so a packet that fails part-way leaves the bank free and partly overwritten. If a bank enters use while a SLOT_CFG is writing it, the packet is rejected at its end.
+A bank in use does not count as loaded. SLOT_CFG may write a free or loaded bank. Its header makes the bank free and sets the bank's slot number at once. The payload words are written to the bank as they arrive, for as long as the packet has no error and the bank is not in use, so a packet that fails part-way leaves the bank free and partly overwritten. The word that fails a check is not written, nor any after it, so a bad block count leaves the bank's old count. If a bank enters use while a SLOT_CFG is writing it, the packet is rejected at its end.
 
 A list serves exactly one slot. Slot n is configured when its bank is loaded and holds slot number n as it enters use. Entering use clears the loaded state, so the list is not used again for slot n + 2. Slot n is unconfigured in every other case, and in particular when:
 
@@ -324,7 +324,7 @@ Registers are 32 bits. Reserved bits read 0. The address is the whole 16-bit arg
      - STATUS
      - RO
      - 0
-     - bits 1:0 bank loaded, bits 3:2 bank in use, bit 4 search running, bit 5 detection running, bits 24:16 report queue occupancy (0 to 256). It reads 0x3 with both banks loaded, 0x6 once slot 0 has started and before its search, and 0 when idle.
+     - bits 1:0 bank loaded, bits 3:2 bank in use, bit 4 search running, bit 5 detection running (each high from the first block of a slot to its last, and low for at least a cycle between slots), bits 24:16 report queue occupancy (0 to 256). It reads 0x3 with both banks loaded, 0x6 once slot 0 has started and before its search, and 0 when idle.
    * - 0x07
      - SLOT_SKEW
      - RW
@@ -414,12 +414,12 @@ Report packets:
 
 Other bits are 0. `rpt_last` is high on the last word of every packet. A packet is sent whole. At a packet boundary a pending readback goes first, then the report queue in order. Detection reports of a slot come in order of block, then shift, then cover, followed by its slot-end report. The readback value is sampled when the receiver executes the READ_REG, and only one readback is pending at a time.
 
-The report queue holds 256 words, and the port's output and skid registers two more, so up to 258 words are held while `rpt_ready` is low (the skid register fills only when `rpt_ready` falls in a cycle in which a word was sent). When the queue is full, a new detection or slot-end report is dropped and `RPT_DROP` increments. With `rpt_ready` high the queue drains at 2 words every 3 cycles.
+The report queue holds 256 words, and the port's output and skid registers two more. While `rpt_ready` is low, 257 or 258 words are held, depending on the cycle in which it falls, and either can occur. When the queue is full, a new detection or slot-end report is dropped and `RPT_DROP` increments. With `rpt_ready` high the queue drains at 2 words every 3 cycles.
 
 Detection
 ---------
 
-Each slot is searched block by block. For each block, the heads' energies (F17) of every (shift, cover) pair are summed over the valid heads, and the sum is encoded as F17. A sum beyond the largest F17 value is reported as 0x1FFFF, and so is a noise sum beyond it. A head is valid for a slot if it is enabled in `HEAD_EN` when the search starts, and it reported the slot complete and correct before the search started. The search of a slot starts when every enabled head has reported it (complete or invalid), or when `DEADLINE` cycles have passed since the first report of any head. Slots are searched and reported in slot order, and every slot that a head starts ends with exactly one slot-end report. A slot waits until the search of the slot before it has started, and if its first report came earlier, its `DEADLINE` is counted from that search start. A slot that no head has reported is not searched, and the slots after it wait. A head that is late, disabled, or held in reset is left out of the sum, and the other heads go on.
+Each slot is searched block by block. For each block, the heads' energies (F17) of every (shift, cover) pair are summed over the valid heads, and the sum is encoded as F17. A sum beyond the largest F17 value is reported as 0x1FFFF, and so is a noise sum beyond it. A head is valid for a slot if it is enabled in `HEAD_EN` when the search starts, and it reported the slot complete and correct before the search started. The search of a slot starts when every enabled head has reported it (complete or invalid), or when `DEADLINE` cycles have passed since the first report of any head. A write to `HEAD_EN` or `DEADLINE` acts at once, also on a slot that already waits for its search. Slots are searched and reported in slot order, and every slot that a head starts ends with exactly one slot-end report. A slot waits until the search of the slot before it has started, and if its first report came earlier, its `DEADLINE` is counted from that search start. A slot that no head has reported is not searched, and the slots after it wait. A head that is late, disabled, or held in reset is left out of the sum, and the other heads go on.
 
 The head mask of a slot is its set of valid heads, and it is 0 if the slot is unconfigured (see Configuration banks). A slot with head mask 0 is not searched. Its ring positions are released at once, and it produces only its slot-end report, with head mask 0 and the slot's own number. The report has bit 36 set if the slot was unconfigured, and clear if it was configured but had no valid head.
 
@@ -453,7 +453,7 @@ Resets
    * - `ingN_rst_n`
      - Clears the ingress side of head N's FIFO and, through a synchronizer, its core side. `ingN_ready` falls a cycle before the ingress side is cleared. A slot whose element count is not complete when the core side sees the reset is reported invalid, and one whose count is complete is still reported complete. The head then discards elements up to the next `ingN_first`. The top and the other heads go on.
    * - `trst_n`
-     - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears MBIST_CTRL and drives `tdo` low at once, without a `tck` edge, as IEEE Std 1149.1 requires of its test reset input (TRST*). A second synchronizer takes `trst_n` into `clk`, where it stops every BIST engine and clears a start that is still crossing. The function goes on.
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears MBIST_CTRL and drives `tdo` low at once, without a `tck` edge, as IEEE Std 1149.1 requires of its test reset input (TRST*). The TAP follows `tms` from the third rising edge of `tck` after `trst_n` rises, so `tms` is held high until then. A second synchronizer takes `trst_n` into `clk`, where it stops every BIST engine and clears a start that is still crossing. The function goes on.
 
 A reset is asserted asynchronously and must be held low for at least 20 ns with the clocks of its domains running, also at power-up. The ingress side of a FIFO can take up to five `ingN_clk` cycles (10.2 ns) to enter reset, and the minimum makes sure that its core side is still in reset by then.
 
@@ -527,7 +527,7 @@ Order where requests meet
 Test access port
 ----------------
 
-The TAP has a 4-bit instruction register, which captures 0b0001.
+The controller, the instruction capture, the `tdo` timing and the test reset follow IEEE 1149.1. The TAP has no boundary-scan register, so EXTEST and SAMPLE/PRELOAD are not implemented, and a code meant for either selects BYPASS like every other code not listed. The 4-bit instruction register captures 0b0001.
 
 .. list-table::
    :header-rows: 1
@@ -550,7 +550,7 @@ The TAP has a 4-bit instruction register, which captures 0b0001.
 
 `tdo` is driven from a falling-edge flop and is 0 outside Shift-IR and Shift-DR.
 
-Each engine runs March C- on its macros at the speed of `clk` (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up) with all-zero and all-one words. A run takes 2,564 cycles from start to done. A head's engine tests its four macros in parallel, and the top's its three. While an engine runs, its macros are taken from the function, so BIST is meant for a detector that is idle.
+Each engine runs March C- on its macros at the speed of `clk` (w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up) with all-zero and all-one words. A run takes 2,564 cycles at a head's pins, where `bist_done` rises at the 2,564th rising edge of `clk` after the edge that takes `bist_start`. A head's engine tests its four macros in parallel, and the top's its three. While an engine runs, its macros are taken from the function, so BIST is meant for a detector that is idle.
 
 A head's engine counts as busy from its start until its done bit rises. Starting an engine clears its done and fail bits, and engines outside the mask keep theirs. `trst_n` clears the done bit of every engine and leaves the fail bits, so after a clean run stopped by `trst_n`, MBIST_STATUS reads 0. Otherwise the bits stay until the next start or core reset.
 

@@ -175,7 +175,7 @@ Schedule and cycle counts
 -------------------------
 
 - One block costs ceil(168 / `LANES`) x 224 cycles plus one cycle per write slot. At 5 lanes that is 34 x 224 = 7,616 cycles, and eight blocks take 60,928.
-- From the command at a head's pins to its last result at the pins takes 7,645 cycles without pauses. The search's busy flag rises in the cycle after the command and falls in the cycle after the last result.
+- From the command at a head's pins to its last result at the pins takes R x 224 + 26 + n cycles without pauses, with R = ceil(168 / `LANES`) rounds and n = 168 - (R - 1) x `LANES` units in the last round, whose results are read out one per cycle. That is 7,645 cycles at 5 lanes and 3,174 at 12. The search's busy flag rises in the cycle after the command and falls in the cycle after the last result.
 - A slot of eight blocks has 8 x 2 x 14 = 224 correlation addresses per head, so four heads need 896 write slots, one every 16 cycles. Under back-to-back unaligned ingress they can take one cycle in 16 of the search, so eight blocks cost 60,928 x 16 / 15 = 64,990 cycles in the worst case.
 - Detection reads each pair of the unused shifts once and each allocated pair twice, one per cycle, and spends about 50 more cycles per block on the table, the multiply, the divide and the pipeline. With 77 allocated pairs a block takes about 210 cycles, and no slot takes more than about 1,700.
 - The buffer wraps after two symbol periods, 71,400 cycles, which bounds `slot_cycles`. The testbench's workload run measures 62,304.
@@ -189,7 +189,7 @@ The channel registers between the top and the heads set these latencies:
      - cycles
    * - command word accepted at `cmd_data` to the input register of each head
      - 5
-   * - READ_REG accepted to the first readback word on `rpt_valid`, stream idle
+   * - edge that accepts a READ_REG at `cmd_data` to the edge that raises `rpt_valid` with the first readback word, stream idle
      - 3
    * - sequencer command to the input register of each head
      - 3
