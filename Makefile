@@ -172,10 +172,14 @@ $(1)/final.sha: $(1)/eco.odb flow/finish.tcl FORCE
 $(1)/final.odb: $(1)/final.sha
 	$$($(2)_ENV) $$(OPENROAD) flow/finish.tcl $$(LOG)
 
-$(1)/final.gds: $(1)/final.odb flow/gds.py $(5)
-	$$(PYTHON) flow/gds.py --def $(1)/final.def --tech $$(KLAYOUT_TECH) --top $(notdir $(1)) \
-	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEF) $(6) --gds $$(GDS_FILES) $(5) --empty fakeram_256x64 --out $$@ \
+# A level with blocks is streamed so that each cell is written once, and its
+# stream is checked for that.
+$(1)/final.gds: $(1)/final.odb flow/gds.py $(if $(5),eco/gds_eco.py eco/check_gds_cells.py) $(5)
+	$$(PYTHON) $(if $(5),eco/gds_eco.py,flow/gds.py) --def $(1)/final.def --tech $$(KLAYOUT_TECH) --top $(notdir $(1)) \
+	  --lef $$(TECH_LEF) $$(CELL_LEFS) $$(SRAM_LEF) $(abspath $(6)) --gds $$(GDS_FILES) $(5) --empty fakeram_256x64 --out $$@ \
 	  2>&1 | tee $(1)/logs/gds.log
+	$(if $(5),$$(PYTHON) eco/check_gds_cells.py --gds $$@ --top $(notdir $(1)) --library $$(GDS_FILES) $(5) \
+	  2>&1 | tee $(1)/logs/check_gds_cells.log)
 endef
 PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
@@ -196,6 +200,27 @@ $(TOP)/final.png: $(TOP)/final.odb flow/image.tcl
 $(TOP)/pucch_top.lef: $(TOP)/final.odb flow/abstract.tcl
 	$(TOP_ENV) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/logs/abstract.log
 
+# BENCH SOURCES
+# The top's bench is the 1.0 testbench with the patches of later releases. They
+# are applied to a copy of the sources in build/eco/src whenever a source or a
+# patch changes in content, and the top's sign-off configurations read the copy.
+BENCH_TREE    := build/eco
+BENCH_SRC     := $(BENCH_TREE)/src
+BENCH_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*')
+BENCH_PATCHES := eco/bench.patch eco/bench_slots.patch
+.PHONY: bench-src
+bench-src: $(BENCH_TREE)/src.ok
+$(BENCH_TREE)/src.sha: $(BENCH_SOURCES) $(BENCH_PATCHES) FORCE
+	@$(STAMP)
+$(BENCH_TREE)/src.ok: $(BENCH_TREE)/src.sha
+	rm -rf $(BENCH_SRC) $@
+	mkdir -p $(BENCH_SRC)
+	cp -r rtl tb model tests $(BENCH_SRC)/
+	for patch in $(abspath $(BENCH_PATCHES)); do \
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(BENCH_SRC) -i $$patch || exit 1; \
+	done
+	touch $@
+
 # HAND-OFF VIEWS
 # Layout, abstract, timing views, netlist, parasitics and constraints of both levels.
 .PHONY: views signoff
@@ -207,7 +232,7 @@ views: route-head route-top
 # OWN CHECKS
 # The project's checks beside the sign-off command, on the routed databases.
 .PHONY: own-checks
-own-checks: check-floorplan flat-timing ir-maps scan-sim xsim bist-sim
+own-checks: check-floorplan flat-timing ir-maps scan-sim xsim bist-sim reset-data
 
 # SIGN-OFF
 # Every level from RTL to GDS, then the sign-off command on each and the
@@ -220,26 +245,18 @@ own-checks: check-floorplan flat-timing ir-maps scan-sim xsim bist-sim
 .PHONY: signoff-head signoff-top signoff-checks
 SIGNOFF_HEAD_JOBS ?= 4
 SIGNOFF_TOP_JOBS  ?= 6
-# SIGNOFF_FLAGS=--release applies the release bars (release 1.0 is built so).
+# SIGNOFF_FLAGS=--release applies the release bars, as a release is built.
 SIGNOFF_FLAGS ?=
 signoff-head: route-head
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_head.failed
 	signoff run signoff/pucch_head.toml --out build/signoff/pucch_head -j $(SIGNOFF_HEAD_JOBS) $(SIGNOFF_FLAGS) || touch build/signoff/pucch_head.failed
-signoff-top: views signoff-head
+signoff-top: views signoff-head bench-src
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_top.failed
 	signoff run signoff/pucch_top.toml --out build/signoff/pucch_top -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) || touch build/signoff/pucch_top.failed
 signoff-checks: views
 	@mkdir -p build/signoff; rm -f build/signoff/own-checks.failed
 	$(MAKE) own-checks || touch build/signoff/own-checks.failed
-signoff-1.0: signoff-head signoff-top signoff-checks
-	@failed="$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
-	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
-
-# Release 1.1: the partition as in 1.0, the top as the ECO of its 1.0 layout,
-# the ECO's views, and the project's checks on the ECO's netlists (the last
-# three in eco/eco.mk).
-.PHONY: signoff-1.0
-signoff: signoff-head signoff-eco signoff-eco-checks eco-views
+signoff: signoff-head signoff-top signoff-checks
 	@failed="$$(cd build/signoff && ls *.failed 2>/dev/null | sed 's/\.failed$$//' | tr '\n' ' ')"; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
@@ -267,7 +284,7 @@ $(TOP)/checks.ok: $(TOP)/checks.sha
 	CHECK_ODB=$(TOP)/placed.odb BUMPS=flow/pucch_top_bumps.toml $(OPENROAD) flow/check_bumps.tcl 2>&1 | tee $(@D)/logs/check_bumps.log
 	touch $@
 
-early: $(HEAD)/placed.odb $(TOP)/synth.v
+early: $(HEAD)/placed.odb $(TOP)/synth.v bench-src
 	signoff run signoff/pucch_head.toml --early $(HEAD)/placed.odb --out build/signoff/pucch_head.early -j 2
 	signoff run signoff/pucch_top.toml --early $(TOP)/synth.v --out build/signoff/pucch_top.early -j 2
 
@@ -285,15 +302,15 @@ clean-top:
 # Bench, mutants and coverage of both levels side by side, then the partition through
 # placement with its checks and the early runs. This is the test command of CI.
 .PHONY: ci function-top function-head coverage-top coverage-head cases picture
-ci: function-top function-head coverage-top coverage-head ci-eco ci-square ci-flow early
+ci: function-top function-head coverage-top coverage-head ci-square ci-flow early reset-data
 
-function-top:
+function-top: bench-src
 	signoff run signoff/pucch_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/pucch_top.function
 
 function-head:
 	signoff run signoff/pucch_head.toml --only lock,design,bench,mutants -j 6 --out build/signoff/pucch_head.function
 
-coverage-top:
+coverage-top: bench-src
 	signoff run signoff/pucch_top.toml --only lock,design,coverage -j 2 --out build/signoff/pucch_top.coverage
 
 coverage-head:
@@ -319,6 +336,5 @@ $(IR_PICTURES): doc/img/ir/%.png: build/checks/ir_maps.ok
 	mkdir -p $(@D)
 	cp build/checks/$*.png $@
 
-# RELEASE 1.1
-include eco/eco.mk
+# NEAR-SQUARE DERIVATIVE
 include square/square.mk

@@ -54,3 +54,14 @@ bist-sim-wrong:
 	grep -q '^head1 *FAIL' $(CHECKS_OUT)/bist_wrong/report.txt
 	grep -q '^  done *expected 0x03e *read 0x0be  MISMATCH$$' $(CHECKS_OUT)/bist_wrong/report.txt
 	test $$(grep -c MISMATCH $(CHECKS_OUT)/bist_wrong/report.txt) -eq 1
+
+# RESET COPIES TAKEN AS DATA
+# Both levels run, and the target fails if either finds a flop or cannot run.
+.PHONY: reset-data
+
+reset-data:
+	@mkdir -p $(CHECKS_OUT)/reset_data
+	python3 checks/reset_data.py designs/pucch_head.json --out $(CHECKS_OUT)/reset_data --log $(CHECKS_OUT)/reset_data_head.log; \
+	  head=$$?; \
+	  python3 checks/reset_data.py design.json --out $(CHECKS_OUT)/reset_data --log $(CHECKS_OUT)/reset_data_top.log; \
+	  test $$head -eq 0 -a $$? -eq 0

@@ -142,10 +142,15 @@ if {$mode eq "func" && [llength $scan_inputs]} {
 # RESETS
 # Both resets assert asynchronously and release through the synchronizers (in
 # shift through their bypass), so they are bounded to one period of the clock they
-# release into instead of being timed against a clock edge.
+# release into instead of being timed against a clock edge. In func the ingress
+# reset reaches only its two synchronizers, one for each domain.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay [expr {$mode eq "func" ? 2034.5 : $clk_period}] -ignore_clock_latency -from [get_ports ing_rst_n]
+if {$mode eq "func"} {
+    set_max_delay 2034.5 -ignore_clock_latency -from [get_ports ing_rst_n] -to [get_cells {u_ing_rst_core.meta_reg u_ing_rst.meta_reg}]
+} else {
+    set_max_delay $clk_period -ignore_clock_latency -from [get_ports ing_rst_n]
+}
 set_false_path -hold -from [get_ports ing_rst_n]
 
 # CROSSINGS

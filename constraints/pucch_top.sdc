@@ -119,7 +119,14 @@ if {$mode eq "func" && [llength $scan_inputs]} {
 # into instead of being timed against a clock edge.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
+# In func trst_n is bounded only into its three synchronizers. Beyond them it
+# clears flops, and no flop takes it as data.
+if {$mode eq "func"} {
+    set trst_syncs [get_cells {u_trst_sync.stage*_reg u_trst_core_sync.stage*_reg u_trst_abort_sync.meta_reg}]
+    set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n] -to $trst_syncs
+} else {
+    set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
+}
 set_false_path -hold -from [get_ports trst_n]
 # The core reset reaches the partitions from the top's synchronizer and is
 # synchronized again inside each of them, into the core and the ingress domain.

@@ -162,3 +162,33 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - The derivative's stream gives the partition's LEF with its full path, and the stream log has no "Macro not found" line. The strip's stream is unchanged, since all its copies are R0.
      - the views' GDS check (`flow/check_gds.py`, now with each copy's orientation), which fails on the first stream with the extent and the places of both MX copies; sign-off `lvs`
+   * - R31
+     - A head decided that it had not yet started the newest slot by comparing the number it last started, three bits wide and reset to 7, with the newest number. After a core reset slot 7 looked started, and after an outage of seven slots slot k + 8 looked like slot k, so the head opened a slot of its own, and every later slot carried a number one above the sequencer's count.
+     - high
+     - The head keeps a flag that it started the newest slot. A start that joins the open slot sets it, and every new slot clears it unless the head opened that slot itself.
+     - bench phase `late_join` of run `reset_core` (head 3 joins slot 7 after a core reset, and slot 15 after missing slots 8 to 14), which fails on the earlier framing logic with head mask 0x7 for slot 7
+   * - R32
+     - The room of a bank for a slot start was registered from the number that the head had chosen in the cycle before, while the start took this cycle's number. In the cycle after the number stepped, a start could enter a bank that already held two unreleased slots.
+     - high
+     - The room is judged in the cycle of the start, for the number that the start takes.
+     - bench phase `start_room` of run `outage`, 16 starts of head 3 against a step of the slot number with SLOT_SKEW swept one cycle at a time, which fails on the earlier framing logic when head 3 takes its whole slot into a bank that holds two unreleased slots
+   * - R33
+     - The framing logic read the ingress reset as data from a synchronizer that clears at once, while only the core reset clears it. Its flops could take the reset at different edges, and a slot cut by the reset could end unreported or be reported complete with the symbols of an older slot. The FIFO's core side fed it from flops cleared at once as well: the write pointer's synchronizer cleared between edges and the read pointer at the next edge, so `fifo_valid` could change between edges and show a stale element for a cycle.
+     - high
+     - The ingress reset reaches the core domain through a synchronizer of its assertion too (`port_rst_sync`). The framing logic takes it at one edge, and the FIFO's core side a cycle later. The FIFO shows no element while its core side is in reset. The constraints bound the ingress reset in func only into its two synchronizers.
+     - `make reset-data`, which lists 17 registers of the framing logic on the earlier RTL, and the crossing entries of the partition's sign-off. The stale element has no bench test.
+   * - R34
+     - The BIST abort was an edge detector on the `clk` copy of `trst_n` from a synchronizer that clears at once. If the flop that remembered the copy's high took the fall one edge before the abort flops, the abort never rose, and the engines ran on after `trst_n`.
+     - high
+     - The abort reads a copy of `trst_n` from a two-stage level synchronizer (`sync2`), so the detector and the abort flops see the fall at the same edge.
+     - `make reset-data`, which lists the three registers of the abort on the earlier RTL, and the crossing entries of the top's sign-off
+   * - R35
+     - The flat timing check failed only when a flat slack was more than 10 ps below the top's own, so a flat hold slack of -5.9 ps passed beside a top margin of 4.1 ps.
+     - medium
+     - The check also fails on any negative flat setup or hold slack, of the top's paths and of all paths.
+     - `make flat-timing`, seen to fail on a report with a flat hold slack of -5.9 ps
+   * - R36
+     - CI ran mutants and coverage on the 1.0 top, whose sequencer is not the delivered one.
+     - medium
+     - The delivered RTL is the one in `rtl/`, and CI runs bench, mutants and coverage on it.
+     - `make ci`

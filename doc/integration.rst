@@ -1,7 +1,7 @@
 Whistler-PUCCH integration notes
 ================================
 
-Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. Release 1.0 and release 1.1, which changes only the top's logic, are signed off (see Release 1.1 and Sign-off status), and a near-square derivative is in work (see Near-square derivative). Each figure below names its run in `runs/`.
+Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. Release 1.0 and release 1.1, which changes only the top's logic, are signed off (see Release 1.1 and Sign-off status), release 1.2 is in work (see Release 1.2), and so is a near-square derivative (see Near-square derivative). Each figure below names its run in `runs/`.
 
 Outline
 -------
@@ -477,6 +477,16 @@ The LEF of run q02 has 140 signal pins on the north edge, 138 on the south, 102 
      - 1.220%, 1.524% at 1.25 times
 
 `make square-views` writes the derivative's hand-off views into `build/pucch_top_square/views`: the same files as the strip's (see Hand-off views), with `pucch_top.gds`, `.lef`, `.v`, `_pg.v`, `.spef`, the models at SS, TT and FF and the SDC of both modes of the derivative, and the partition's views. All 14 checks of the views passed in q02. In the GDS the south partitions are placed mirrored (KLayout's m0), with their origin at the top of their outline.
+
+Release 1.2
+-----------
+
+Release 1.2 mends four faults of release 1.1 (design review, R31 to R34). It keeps every port, budget, register and bump of 1.1, and both levels are laid out afresh from the mended RTL, so the partition's and the top's views will change. The layout and its sign-off are still to come, and until then the figures in this document are those of 1.1. Release notes of 1.2:
+
+- A head that returns after a core reset, or after an outage that loses whole slots, joins the slot that the other heads opened less than `SLOT_SKEW` cycles earlier, also when its number modulo 8 equals the head's last one.
+- A head starts a slot only in a bank with room for it, also in the cycle after the slot number steps.
+- `ingN_rst_n` stops head N's framing logic at one `clk` edge, and the FIFO's core side a cycle later, so a slot cut by the reset is always reported invalid.
+- A fall of `trst_n` stops every running BIST engine within ten `clk` cycles.
 
 Release 1.1
 -----------

@@ -451,9 +451,9 @@ Resets
    * - `rst_n`
      - Clears the top (registers, banks, counters, queues) and the core domain of every head. `cmd_ready` and `rpt_valid` fall a cycle before the rest of the top. The heads take the top's synchronized reset, so all four leave reset in the same cycle. Each head's FIFO is cleared on both sides, and `ingN_ready` falls a cycle before the FIFO's ingress side is cleared. The heads discard elements until the next `ingN_first`, and the command receiver discards up to the next `cmd_last`. A running BIST of the top or a head stops, and a BIST start from the TAP that is still crossing into `clk` or arrives during the reset is dropped. The TAP and MBIST_CTRL are not reset.
    * - `ingN_rst_n`
-     - Clears the ingress side of head N's FIFO and, through a synchronizer, its core side. `ingN_ready` falls a cycle before the ingress side is cleared. A slot whose element count is not complete when the core side sees the reset is reported invalid, and one whose count is complete is still reported complete. The head then discards elements up to the next `ingN_first`. The top and the other heads go on.
+     - Clears the ingress side of head N's FIFO and, through a synchronizer of its assertion and release, the head's framing logic and a cycle later the FIFO's core side. `ingN_ready` falls a cycle before the ingress side is cleared. A slot whose element count is not complete then is reported invalid, and one whose count is complete is still reported complete. The head then discards elements up to the next `ingN_first`. The top and the other heads go on.
    * - `trst_n`
-     - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears MBIST_CTRL and drives `tdo` low at once, without a `tck` edge, as IEEE Std 1149.1 requires of its test reset input (TRST*). The TAP follows `tms` from the third rising edge of `tck` after `trst_n` rises, so `tms` is held high until then. A second synchronizer takes `trst_n` into `clk`, where it stops every BIST engine and clears a start that is still crossing. The function goes on.
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected, clears MBIST_CTRL and drives `tdo` low at once, without a `tck` edge, as IEEE Std 1149.1 requires of its test reset input (TRST*). The TAP follows `tms` from the third rising edge of `tck` after `trst_n` rises, so `tms` is held high until then. Two synchronizers take `trst_n` into `clk`. The first asserts at once and clears a start that is still crossing. The second passes the assertion through two flops as well, and its fall stops every BIST engine at one `clk` edge. The function goes on.
 
 A reset is asserted asynchronously and must be held low for at least 20 ns with the clocks of its domains running, also at power-up. The ingress side of a FIFO can take up to five `ingN_clk` cycles (10.2 ns) to enter reset, and the minimum makes sure that its core side is still in reset by then.
 
@@ -475,7 +475,7 @@ A port's `ready` or `valid` is driven by a flop of the port's own clock. The flo
      - `rst_n`
      - the seventh `ingN_clk` edge after assertion, because the reset first passes the top's synchronizer
 
-Every other flop takes a synchronous reset from its domain's synchronizer, except the synchronizers themselves. The TAP is the exception: its controller, instruction register, MBIST_CTRL and `tdo` clear asynchronously from the `tck` synchronizer of `trst_n`, which asserts at once, because `tck` may be stopped. These flops are not scanned.
+Every other flop takes a synchronous reset from its domain's synchronizer, except the synchronizers themselves. Logic that reads a reset as data without being cleared by it takes a copy whose assertion passes two flops of its clock too, so that all of it sees the reset at the same edge. The TAP is the exception: its controller, instruction register, MBIST_CTRL and `tdo` clear asynchronously from the `tck` synchronizer of `trst_n`, which asserts at once, because `tck` may be stopped. These flops are not scanned.
 
 A BIST start from the TAP is a level that crosses into `clk`, where an engine starts on its rising edge. `trst_n` clears the level on both sides. `rst_n` drops a start that crosses during the reset, and the level's edge detector is not cleared by `rst_n`, so a level left high by a `tck` that stopped after Update-DR does not start the engines again once the reset ends.
 

@@ -326,7 +326,7 @@ The lane, `lane_energy`, `lane_ctrl` and `nrg_out` rows are parts of `search`. T
 Near-square derivative
 ----------------------
 
-A second chip floorplan has no room for the strip's 700 um. For it we build the same detector in a near-square outline, `pucch_top_square`, with the function of release 1.1 and two rows of two partitions. The partition is the released one, byte for byte. Only the top is laid out again, from the synthesis of 1.1's patched sources, and signed off as its own level (`signoff/pucch_top_square.toml`). Release 1.1 stays the signed-off strip.
+A second chip floorplan has no room for the strip's 700 um. For it we build the same detector in a near-square outline, `pucch_top_square`, with the strip's function and two rows of two partitions. The partition is the strip's, byte for byte. Only the top is laid out again, from the strip top's synthesis, and signed off as its own level (`signoff/pucch_top_square.toml`).
 
 Outline
 ~~~~~~~
@@ -374,7 +374,7 @@ Band
 
 The band holds the top's logic and its three SRAMs. The sum buffer's two macros face each other across the middle of the band, `u_sum_buf.u_sram0` MY with its pins east and `u_sum_buf.u_sram1` R0 with its pins west, 24.4 um apart, and the report queue's macro stands MY near the east end, facing the stream pins. The macros are 42 um high, and with their halos they leave 3.84 um of rows above and below. Their x is the strip's phase of the 2.7 um M5 pitch (2.352 um for MY, 0.32 um for R0), since at other phases an M5 strap fell on a macro's edge and pdngen dropped its vias onto the M4 rails (run q01).
 
-The band's rows cover 51.84 um of height by 300 um, 15,550 um2, against about 3,550 um2 of placed cells and 2,110 um2 of macros. Global placement keeps the top's cells in the band, and only legalization puts port buffers and repeaters into the margins and channels. The energy path keeps the architecture's four cycles from each partition's output register to the four-way sum: the RTL, with its two channel stages, is 1.1's.
+The band's rows cover 51.84 um of height by 300 um, 15,550 um2, against about 3,550 um2 of placed cells and 2,110 um2 of macros. Global placement keeps the top's cells in the band, and only legalization puts port buffers and repeaters into the margins and channels. The energy path keeps the architecture's four cycles from each partition's output register to the four-way sum: the RTL, with its two channel stages, is the strip's.
 
 Bumps
 ~~~~~
@@ -442,7 +442,7 @@ One make (`make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release relea
      - 0:00 to 2:00
    * - partition, ECO and its route, views
      - 2:00 to 3:40
-   * - derivative, synthesis of the patched RTL and scan, beside the partition
+   * - derivative, the strip top's synthesis and scan, beside the partition
      - 0:00 to 0:15
    * - derivative, floorplan to the end of the detailed route on the partition's routed views
      - 2:00 to 3:00

@@ -71,6 +71,15 @@ if {$step eq "compare"} {
                     fail [format "%s %s %s: flat WNS %.1f ps is %.1f ps below the top's own %.1f ps" $mode $corner $check \
                         $value(flat,wns) [expr {$value(own,wns) - $value(flat,wns)}] $value(own,wns)]
                 }
+                # Any negative flat slack fails, also one within the margin of the top's own
+                foreach {key name} {flat,wns "the top's paths" every "all paths"} {
+                    set slack [expr {$key eq "every" ? $every : $value($key)}]
+                    if {![string is double -strict $slack]} {
+                        fail "$mode $corner $check: no flat WNS of $name"
+                    } elseif {$slack < 0} {
+                        fail [format "%s %s %s: flat WNS of %s is %.1f ps" $mode $corner $check $name $slack]
+                    }
+                }
             }
         }
     }
@@ -78,7 +87,7 @@ if {$step eq "compare"} {
     set handle [open $checks/flat_timing.txt w]
     puts $handle "flat timing of pucch_top with four pucch_head copies, margin $margin ps"
     puts $handle "parasitics: $parasitics"
-    puts $handle "times in ps, all_wns counts the paths inside the partitions too and is not judged\n"
+    puts $handle "times in ps, all_wns counts the paths inside the partitions too\n"
     puts $handle [join $lines \n]
     foreach message $failures {
         puts $handle "FAIL $message"
@@ -90,7 +99,7 @@ if {$step eq "compare"} {
         puts "flat_timing: [llength $failures] failures"
         exit 1
     }
-    puts "flat_timing: flat timing is within $margin ps of the top's own"
+    puts "flat_timing: flat timing has no negative slack and is within $margin ps of the top's own"
     exit 0
 }
 

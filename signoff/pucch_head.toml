@@ -107,10 +107,18 @@ modes = ["func"]
 reason = "either reset enters the ingress domain's port reset synchronizer as data, so the ready flop changes only at an ingress edge"
 
 [[crossing]]
-scheme = "reset"
-from = ["rst_n", "ing_rst_n"]
+scheme = "synchroniser"
+from = ["ing_rst_n"]
+to = ["u_ing_rst_core.meta_reg"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronizer of each domain"
+reason = "the framing logic reads the ingress reset as data, so the reset enters the core domain through a synchronizer of its assertion and release, which also clears the FIFO's core side"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst.stage*_reg"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronizer of the core domain"
 
 [[crossing]]
 scheme = "other"

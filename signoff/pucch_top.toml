@@ -1,5 +1,5 @@
 include = ["signoff/pucch_top.limits.toml", "flow/pucch_top_bumps.toml"]
-design = "design.json"
+design = "designs/pucch_top_eco.json"
 
 [files]
 synth = "build/pucch_top/synth.v"
@@ -77,8 +77,16 @@ modes = ["func"]
 reason = "the core reset enters the port reset synchronizer as data, so cmd_ready and rpt_valid change only at a clk edge"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+to = ["u_trst_abort_sync.meta_reg"]
+modes = ["func"]
+reason = "the BIST abort reads trst_n as data, so trst_n enters a synchronizer of its own into clk for assertion and release"
+
+[[crossing]]
 scheme = "reset"
 from = ["trst_n"]
+to = ["u_trst_sync.stage*_reg", "u_trst_core_sync.stage*_reg"]
 modes = ["func"]
 reason = "trst_n asserts at once and is released through a two-stage synchronizer in each domain that it clears, u_trst_sync into tck and u_trst_core_sync into clk"
 

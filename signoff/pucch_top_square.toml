@@ -2,8 +2,8 @@ include = ["signoff/pucch_top_square.limits.toml", "square/pucch_top_square_bump
 name = "pucch_top_square"
 design = "designs/pucch_top_eco.json"
 
-# The near-square top, laid out afresh from the synthesis of release 1.1's
-# patched RTL, with the bench, mutants and coverage of the 1.1 top
+# The near-square top, laid out afresh from the strip top's synthesis, with the
+# strip top's bench, mutants and coverage
 [files]
 synth = "$layout/synth.v"
 odb = "$layout/final.odb"
@@ -84,8 +84,16 @@ modes = ["func"]
 reason = "the core reset enters the port reset synchronizer as data, so cmd_ready and rpt_valid change only at a clk edge"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+to = ["u_trst_abort_sync.meta_reg"]
+modes = ["func"]
+reason = "the BIST abort reads trst_n as data, so trst_n enters a synchronizer of its own into clk for assertion and release"
+
+[[crossing]]
 scheme = "reset"
 from = ["trst_n"]
+to = ["u_trst_sync.stage*_reg", "u_trst_core_sync.stage*_reg"]
 modes = ["func"]
 reason = "trst_n asserts at once and is released through a two-stage synchronizer in each domain that it clears, u_trst_sync into tck and u_trst_core_sync into clk"
 

@@ -3,7 +3,7 @@
 # NEAR-SQUARE DERIVATIVE
 # The released partition in two rows of two, the north row R0 and the south row
 # MX, with the top's logic and its three SRAMs in the band between the rows.
-# The top is laid out afresh from the patched sources of release 1.1 in
+# The top is laid out afresh from the strip top's synthesis in
 # build/pucch_top_square, with the strip's scripts where they serve and its own
 # where a step differs.
 SQ := build/pucch_top_square
@@ -30,10 +30,9 @@ SQ_ENV = $(SQ_BASE) BLOCK_LEFS=$(HEAD)/pucch_head.lef BLOCK_LIBS=$(HEAD)/pucch_h
          BLOCK_FAST_LIBS=$(HEAD)/pucch_head_ff.lib
 
 # SYNTHESIS
-# The patched RTL of release 1.1 as the ECO synthesizes it, with the 1.0 top's
-# settings.
+# The strip top's synthesis, since both outlines hold the same netlist.
 square-synth: $(SQ)/synth.v
-$(SQ)/synth.v: $(ECO)/synth.v
+$(SQ)/synth.v: $(TOP)/synth.v
 	@mkdir -p $(@D)/logs $(@D)/reports
 	cp $< $@
 
@@ -148,21 +147,21 @@ square-views: $(SQ)/final.gds $(SQ)/pucch_top.lef
 # The project's checks on the derivative's database and netlists, reports in
 # build/checks_square: the floorplan against the derivative's plan, flat timing,
 # the IR maps of the four placements over its own bumps with the frame test,
-# scan shift, four-state simulation of the patched RTL and of the netlists,
+# scan shift, four-state simulation of the RTL and of the netlists,
 # and BIST.
 SQ_CHECKS := build/checks_square
 SQ_CHECK_JOBS ?= 3
-square-checks: $(SQ)/final.gds $(ECO_TREE)/src.ok
+square-checks: $(SQ)/final.gds
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) TOP_BUILD=$(SQ) TOP_ODB=$(SQ)/final.odb BIST_TOP=$(SQ)/final.v \
 	  CHECKS=$(SQ_CHECKS) CHECKS_OUT=$(SQ_CHECKS) CHECK_PLAN=square/check_plan.tcl \
 	  DIE_WIDTH=$(SQUARE_WIDTH) DIE_HEIGHT=$(SQUARE_HEIGHT) BUMP_MAP=square/pucch_top_square_bumps.toml \
-	  XSIM_RTL_REPLACE="$(foreach file,$(ECO_CHANGED_RTL),$(file)=$(ECO_SRC)/$(file))" own-checks ir-maps-frame
+	  own-checks ir-maps-frame
 
 # SIGN-OFF
 # After the partition's, since the check levels reads its verdict. The project's
 # checks run beside it in a make of their own.
 .PHONY: square-picture square-views square-checks signoff-square signoff-square-checks release-square
-signoff-square: $(SQ)/final.gds signoff-head
+signoff-square: $(SQ)/final.gds signoff-head bench-src
 	@mkdir -p build/signoff; rm -f build/signoff/pucch_top_square.failed
 	signoff run signoff/pucch_top_square.toml --out build/signoff/pucch_top_square -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS) \
 	  || touch build/signoff/pucch_top_square.failed
@@ -176,10 +175,10 @@ release-square: signoff-head signoff-square signoff-square-checks square-views
 	@failed="$$(cd build/signoff && ls pucch_head.failed pucch_top_square.failed own-checks-square.failed 2>/dev/null | tr '\n' ' ')"; \
 	  if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
-# CI runs the derivative's lock and design checks; its bench is the 1.1 top's,
-# which ci-eco runs.
+# CI runs the derivative's lock and design checks. Its bench, mutants and
+# coverage are the strip top's.
 .PHONY: ci-square
-ci-square: eco-src
+ci-square: bench-src
 	signoff run signoff/pucch_top_square.toml --only lock,design -j 2 --out build/signoff/pucch_top_square.ci
 
 # PICTURES

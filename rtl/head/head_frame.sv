@@ -51,8 +51,11 @@ module head_frame (
   mode_t      mode;
   logic       current_bank;
   logic [3:0] current_base;
-  logic [2:0] last_slot;
+  logic [2:0] slot_seen;
+  logic       took_newest;      // this head started the newest slot
+  logic       opening;          // a slot that this head opened is not yet counted
   logic [2:0] next_slot;
+  logic       next_opens;
   logic       next_room;
   logic       next_bank;
   logic [3:0] next_base;
@@ -96,32 +99,53 @@ module head_frame (
   // SLOT NUMBER
   // The head takes the newest slot if that started less than the skew window ago and the head
   // has not taken it yet, and otherwise the next one. Its own count is not trusted, because a
-  // reset or an outage can hide any number of slot boundaries from it.
+  // reset or an outage can hide any number of slot boundaries from it. Whether it took the
+  // newest slot is a flag, cleared by every new slot that it did not open, since a 3-bit slot
+  // number repeats after eight slots.
+  logic slot_step;
+
+  assign slot_step = slot_next != slot_seen;
   assign next_bank = next_slot[0];
   assign next_base = {3'd0 - next_slot, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_slot <= 3'd7;
-      next_slot <= '0;
+      slot_seen  <= '0;
+      next_slot  <= '0;
+      next_opens <= 1'b1;
     end else begin
-      if (slot_open & (last_slot != slot_next - 3'd1))
-        next_slot <= slot_next - 3'd1;
-      else
-        next_slot <= slot_next;
-      if (start)
-        last_slot <= next_slot;
+      slot_seen <= slot_next;
+      if (slot_open & ~took_newest) begin
+        next_slot  <= slot_next - 3'd1;
+        next_opens <= 1'b0;
+      end else begin
+        next_slot  <= slot_next;
+        next_opens <= 1'b1;
+      end
+    end
+  end
+
+  // A slot that the head opens becomes the newest once the sequencer's count steps. Another
+  // head can open the same number first, and the step then comes before the count sees this
+  // head's start, which joins that slot.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      took_newest <= 1'b0;
+      opening     <= 1'b0;
+    end else if (slot_step) begin
+      took_newest <= opening | (start & next_opens);
+      opening     <= 1'b0;
+    end else if (start & next_opens) begin
+      opening <= 1'b1;
+    end else if (start) begin
+      took_newest <= 1'b1;
     end
   end
 
   // A bank holds at most two unreleased slots, two apart, which the ring tags rely on. A head
-  // that missed slots waits here until its older slot of the bank is released.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      next_room <= 1'b0;
-    else
-      next_room <= ~newer[next_bank] & (~older[next_bank] | (ring_base[next_bank] - 4'd4 == next_base));
-  end
+  // that missed slots waits here until its older slot of the bank is released. The room is
+  // judged for the number that a start takes in the same cycle.
+  assign next_room = ~newer[next_bank] & (~older[next_bank] | (ring_base[next_bank] - 4'd4 == next_base));
 
   // MODE AND COUNTERS
   always_ff @(posedge clk) begin

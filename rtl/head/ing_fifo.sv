@@ -136,7 +136,9 @@ module ing_fifo (
     end
   end
 
-  assign rd_valid = read_gray != write_gray_sync;
+  // The write pointer's synchronizer clears at once, and the read pointer at the next
+  // edge, so the pointers differ for a cycle as the reset asserts
+  assign rd_valid = rst_n & (read_gray != write_gray_sync);
   assign rd_first = head[64];
   assign rd_data  = head[63:0];
 

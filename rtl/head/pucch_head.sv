@@ -51,6 +51,7 @@ module pucch_head #(
   logic ing_clk_mux;
   logic core_rst_n;
   logic ing_rst_core_n;
+  logic ing_rst_frame_n;
   logic ing_port_rst_n;
   logic ing_side_rst_n;
   logic fifo_core_rst_n;
@@ -69,11 +70,15 @@ module pucch_head #(
     .rst_n_out (core_rst_n)
   );
 
-  rst_sync u_ing_rst_core (
-    .clk       (clk),
-    .rst_n_in  (ing_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ing_rst_core_n)
+  // The framing logic reads the ingress reset as data, and the FIFO's core side feeds
+  // it, so the reset reaches both through flops for its assertion too. The framing
+  // logic sees it a cycle before the FIFO's core side is cleared.
+  port_rst_sync u_ing_rst_core (
+    .clk        (clk),
+    .rst_n_in   (ing_rst_n),
+    .test_mode  (test_mode),
+    .port_rst_n (ing_rst_frame_n),
+    .rst_n_out  (ing_rst_core_n)
   );
 
   // Either reset clears both sides of the FIFO. On the ingress side ing_ready enters
@@ -208,7 +213,7 @@ module pucch_head #(
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .ing_reset      (~ing_rst_core_n),
+    .ing_reset      (~ing_rst_frame_n),
     .slot_next      (slot_q),
     .slot_open      (slot_open_q),
     .fifo_valid     (fifo_valid),

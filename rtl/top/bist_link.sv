@@ -7,6 +7,7 @@ module bist_link (
   input  logic        tap_start,
   input  logic [4:0]  tap_mask,
   input  logic        tap_rst_n,      // trst_n through its own synchronizer into clk
+  input  logic        tap_rst_data_n, // trst_n through two flops into clk, for assertion too
   output logic [10:0] status,
 
   // TOP ENGINE
@@ -67,7 +68,7 @@ module bist_link (
     if (!rst_n)
       tap_alive_seen <= 1'b0;
     else
-      tap_alive_seen <= tap_rst_n;
+      tap_alive_seen <= tap_rst_data_n;
   end
 
   // START AND ABORT
@@ -76,7 +77,7 @@ module bist_link (
   logic [3:0] head_busy;
   logic [3:0] head_armed;     // done has been seen low since the start
 
-  assign abort    = tap_alive_seen && !tap_rst_n;
+  assign abort    = tap_alive_seen && !tap_rst_data_n;
   assign any_busy = top_busy || head_busy != 4'd0;
 
   always_ff @(posedge clk) begin

@@ -65,6 +65,7 @@ module pucch_top (
   logic core_rst_n;
   logic tap_rst_n;
   logic tap_core_rst_n;
+  logic tap_abort_rst_n;
 
   port_rst_sync u_rst_sync (
     .clk        (clk),
@@ -89,6 +90,15 @@ module pucch_top (
     .rst_n_out (tap_core_rst_n)
   );
 
+  // The BIST abort reads trst_n as data, so it takes a copy that passes two flops for
+  // the assertion too and changes only at a clk edge
+  sync2 u_trst_abort_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (trst_n),
+    .q     (tap_abort_rst_n)
+  );
+
   // SCAN INPUT STAGE
   // Placed at the scan pins on the west end and kept out of the chains, so every
   // chain is one flop longer as seen from the ports.
@@ -106,7 +116,7 @@ module pucch_top (
   logic [4:0]  cfg_addr;
   logic [31:0] cfg_data;
   logic        seq_grant;
-  logic        seq_cmd_valid;
+  logic [3:0]  seq_cmd_valid;      // per head
   logic        seq_cmd_op;
   logic        seq_cmd_bank;
   logic [2:0]  seq_cmd_blk;
@@ -120,7 +130,7 @@ module pucch_top (
   logic [1:0][4:0]  south_cfg_addr;
   logic [1:0][31:0] south_cfg_data;
   logic [1:0]       south_grant;
-  logic [1:0]       south_cmd_valid;
+  logic [1:0][3:0]  south_cmd_valid;
   logic [1:0]       south_cmd_op;
   logic [1:0]       south_cmd_bank;
   logic [1:0][2:0]  south_cmd_blk;
@@ -192,7 +202,7 @@ module pucch_top (
     .cfg_addr       (south_cfg_addr[1]),
     .cfg_data       (south_cfg_data[1]),
     .seq_grant      (south_grant[1]),
-    .seq_cmd_valid  (south_cmd_valid[1]),
+    .seq_cmd_valid  (south_cmd_valid[1][0]),
     .seq_cmd_op     (south_cmd_op[1]),
     .seq_cmd_bank   (south_cmd_bank[1]),
     .seq_cmd_blk    (south_cmd_blk[1]),
@@ -235,7 +245,7 @@ module pucch_top (
     .cfg_addr       (south_cfg_addr[1]),
     .cfg_data       (south_cfg_data[1]),
     .seq_grant      (south_grant[1]),
-    .seq_cmd_valid  (south_cmd_valid[1]),
+    .seq_cmd_valid  (south_cmd_valid[1][1]),
     .seq_cmd_op     (south_cmd_op[1]),
     .seq_cmd_bank   (south_cmd_bank[1]),
     .seq_cmd_blk    (south_cmd_blk[1]),
@@ -278,7 +288,7 @@ module pucch_top (
     .cfg_addr       (south_cfg_addr[1]),
     .cfg_data       (south_cfg_data[1]),
     .seq_grant      (south_grant[1]),
-    .seq_cmd_valid  (south_cmd_valid[1]),
+    .seq_cmd_valid  (south_cmd_valid[1][2]),
     .seq_cmd_op     (south_cmd_op[1]),
     .seq_cmd_bank   (south_cmd_bank[1]),
     .seq_cmd_blk    (south_cmd_blk[1]),
@@ -321,7 +331,7 @@ module pucch_top (
     .cfg_addr       (south_cfg_addr[1]),
     .cfg_data       (south_cfg_data[1]),
     .seq_grant      (south_grant[1]),
-    .seq_cmd_valid  (south_cmd_valid[1]),
+    .seq_cmd_valid  (south_cmd_valid[1][3]),
     .seq_cmd_op     (south_cmd_op[1]),
     .seq_cmd_bank   (south_cmd_bank[1]),
     .seq_cmd_blk    (south_cmd_blk[1]),
@@ -692,21 +702,22 @@ module pucch_top (
   );
 
   bist_link u_bist_link (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .tap_start  (tap_bist_start),
-    .tap_mask   (tap_bist_mask),
-    .tap_rst_n  (tap_core_rst_n),
-    .status     (bist_status),
-    .top_start  (mbist_start),
-    .top_abort  (mbist_abort),
-    .top_busy   (mbist_busy),
-    .top_done   (mbist_done),
-    .top_fail   (mbist_fail),
-    .head_start (bist_start),
-    .head_abort (bist_abort),
-    .head_done  (north_bist_done[1]),
-    .head_fail  (north_bist_fail[1])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .tap_start      (tap_bist_start),
+    .tap_mask       (tap_bist_mask),
+    .tap_rst_n      (tap_core_rst_n),
+    .tap_rst_data_n (tap_abort_rst_n),
+    .status         (bist_status),
+    .top_start      (mbist_start),
+    .top_abort      (mbist_abort),
+    .top_busy       (mbist_busy),
+    .top_done       (mbist_done),
+    .top_fail       (mbist_fail),
+    .head_start     (bist_start),
+    .head_abort     (bist_abort),
+    .head_done      (north_bist_done[1]),
+    .head_fail      (north_bist_fail[1])
   );
 
   mbist #(.MACROS(3)) u_mbist (

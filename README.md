@@ -8,6 +8,30 @@ The design is a strip in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): four identical ha
 
 The routed top `pucch_top` of run r04: four copies of `pucch_head` placed R0 from its abstract, the top region with its three SRAMs between the second and third, the south channel with the east-west buses and their registers, the ingress pins and their buffers along the north margin, command and report at the east end and test at the west. The routed partition is drawn further down.
 
+## Release 1.2 (in work)
+
+Release 1.2 mends four faults of release 1.1 and two checks that were weaker than the specification (design review R31 to R36):
+
+- A head that rejoins after a core reset, or after an outage of seven slots, takes the open slot's number instead of opening one of its own (R31).
+- A head judges the room of a bank for the number that its slot start takes in the same cycle, so a bank never holds three unreleased slots (R32).
+- The framing logic and the FIFO's core side take the ingress reset through a synchronizer of its assertion too, so all their flops see it at one edge, and the FIFO shows no element while its core side is in reset (R33).
+- The BIST abort takes `trst_n` through a synchronizer of its assertion too, so a fall of `trst_n` always stops the engines (R34).
+- `make flat-timing` fails on any negative flat slack (R35), and CI runs bench, mutants and coverage on the delivered RTL (R36).
+
+`rtl/` holds release 1.2: release 1.1's RTL patch is folded in and the mends are made on top. The testbench is the 1.0 file `tb/pucch_tb.sv` with release 1.1's `eco/bench.patch` and 1.2's `eco/bench_slots.patch`, which make applies to a copy in `build/eco/src` that the top's sign-off configurations read. The new phases `late_join` (run `reset_core`) and `start_room` (run `outage`) fail on the 1.1 RTL and pass on 1.2, where all 12 runs pass. The partition's configuration keeps the 1.0 testbench with the 1.2 RTL of both levels, and its 12 runs pass too. Both levels are laid out afresh from `rtl/`, and the derivative from the strip top's synthesis. The structural check `make reset-data` lists every flop of a clock domain that takes an at-once copy of a reset as data without being cleared by it. It lists 17 registers of the framing logic and 3 of the BIST link on the 1.1 RTL, and none on 1.2.
+
+Status: the RTL, the bench phases and the checks have landed. The layout of both levels and of the derivative from the 1.2 RTL, their sign-off with the release bars and the release run are still to come, so no 1.2 figure is given yet. The figures in the sections below are those of releases 1.0 and 1.1 and of the derivative's build of the 1.1 function.
+
+### Open in 1.2
+
+- The layout of both levels and of the derivative from the 1.2 RTL, their sign-off with the release bars, the project's checks on them and the release run.
+- The FIFO's stale element as the ingress reset asserts (R33) is mended by reasoning and has no bench test.
+- The partition's configuration keeps the 1.0 testbench, so its runs, mutants and coverage do not include the new phases. The top's configuration holds the partition's RTL too and runs them.
+- The 12 bench runs took 55.7 s together on a loaded machine, 44.3 s of it without the new phases, against the 40 s that the sign-off command asks for.
+- `make reset-data` treats the partitions as black boxes at the top, so a path from an at-once reset copy inside a partition out to the top's flops is not checked. No partition output is driven combinationally from one in the current RTL.
+
+Releases 1.0 and 1.1 build at commit 655aecd: there, `make -j 3 signoff` builds 1.1 (the top as an ECO of its 1.0 layout) and `make -j 3 signoff-1.0` builds 1.0. The ECO's scripts, RTL patch and make file (`eco/`) and its sign-off configuration (`signoff/pucch_top_eco.toml`) stay in the tree, outside the build and CI. Both tops are streamed by `eco/gds_eco.py`, which writes each cell once, and checked by `eco/check_gds_cells.py`.
+
 ## Near-square derivative (in work)
 
 The same detector with the function of release 1.1 in a near-square outline, `pucch_top_square`, for a chip floorplan with no room for the strip: two rows of two partitions, the north row R0 and the south row MX, with the top's logic and its three SRAMs in the band between them. The partition is the released one, byte for byte. The top is laid out afresh from the synthesis of 1.1's patched RTL (`square/`, plan section "Near-square derivative", review rows R25 to R30) and has its own sign-off configuration, `signoff/pucch_top_square.toml`, with its own locked limits and bump map and the bench, mutants and coverage of the 1.1 top.
@@ -225,20 +249,17 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 
 | command | does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): bench, mutants and coverage on both 1.0 levels, the lock, design and bench checks of the 1.1 top's configuration on the patched copy, the lock and design checks of the derivative's, the partition through placement with its floorplan and constraint checks, and `signoff --early` on both levels |
+| `make ci` | the test command (`.ci/run` calls it): bench, mutants and coverage on both levels, the lock and design checks of the derivative's configuration, the partition through placement with its floorplan and constraint checks, `signoff --early` on both levels, and `make reset-data` |
 | `make place-head`, `make place-top` | each level through placement into `build/` |
 | `make route-head`, `make route-top` | each level through clock tree, routing, the ECO of the last violations, fill and GDS, with its views and picture |
 | `make views` | the hand-off views of both levels in `build/views`, each read back and checked (`make check-views`) |
-| `make own-checks` | the project's checks on the routed databases: floorplan, flat timing, IR maps, scan shift, four-state simulation and memory BIST |
-| `make -j 3 signoff` | release 1.1: every level from RTL to GDS, the top's ECO on its 1.0 layout, the sign-off command on the partition and on the ECO's configuration, and the project's checks on the ECO's netlists (outside CI); the top's sign-off waits for the partition's verdict, and the ECO's sign-off, views and checks start together from its stream; `SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars |
-| `make -j 3 signoff-1.0` | release 1.0 as it was signed off: both levels, the sign-off command on `pucch_head` and `pucch_top`, and the project's checks on the 1.0 databases |
-| `make eco`, `make eco-views` | the top's ECO into `build/pucch_top_eco`, and its hand-off views |
-| `make function-eco`, `make coverage-eco` | bench and mutants, and coverage, of the 1.1 top's configuration |
+| `make own-checks` | the project's checks on the routed databases: floorplan, flat timing, IR maps, scan shift, four-state simulation, memory BIST and the reset copies taken as data |
+| `make reset-data` | the structural check of both levels' RTL for flops that take an at-once copy of a reset as data (`checks/reset_data.py`, logs in `build/checks`) |
+| `make -j 3 signoff` | both levels from RTL to GDS, the sign-off command on `pucch_head` and `pucch_top`, and the project's checks (outside CI); the top's sign-off waits for the partition's verdict; `SIGNOFF_FLAGS=--release` runs the sign-off command with the release bars |
 | `make square`, `make square-views`, `make square-checks` | the near-square derivative to GDS in `build/pucch_top_square` on the partition's views, its hand-off views, and the project's checks on it (`build/checks_square`) |
 | `make -j 3 release-square` | the partition and the derivative from RTL to GDS, the sign-off command on both, the derivative's views and the project's checks; with `SIGNOFF_FLAGS=--release` and `THREADS=8`, the derivative's release run |
-| `make compare-release` | the build's partition, 1.0 top and 1.1 ECO files against the committed SHA-256 of r05 and r06 (`runs/r05_sha256.txt`, `runs/r06_sha256.txt`) |
 | `make cases` | regenerates `tests/cases` from the model |
-| `signoff run signoff/pucch_top.toml` | the sign-off of the top (`signoff/pucch_head.toml` for the partition) |
+| `signoff run signoff/pucch_top.toml` | the sign-off of the top (`signoff/pucch_head.toml` for the partition, `signoff/pucch_top_square.toml` for the derivative) |
 
 `build/` may be a link to a scratch disk. Make reruns a stage when the content of its inputs changes. A release run clones the repository where it runs, as CI does, so that the sign-off's `lock` finds the locked limits.
 
@@ -247,12 +268,13 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | folder | holds |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and BIST engine, `head/` the partition, `top/` the top |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench of release 1.0, which the bench patches in `eco/` extend |
 | `model/` | the bit-accurate model and the generator of `tests/cases` |
 | `constraints/` | SDC of each level, both modes |
 | `square/` | the near-square derivative: floorplan, placement, tree and global route scripts, its plan check, bump generator and map, and its make file |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, stream and the project's physical checks |
-| `checks/` | scan shift, four-state and memory BIST simulations |
+| `checks/` | scan shift, four-state and memory BIST simulations, and the check of reset copies taken as data |
+| `eco/` | the bench patches of releases 1.1 and 1.2, the stream that writes each cell once, and release 1.1's ECO of the top (scripts, RTL patch, make file), which builds at commit 655aecd |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`) |
 | `doc/` | the plan (specification, floorplan and clocking), the interface, the design review and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote from the last passing run of each level |
