@@ -1,7 +1,7 @@
 Whistler-PUCCH integration notes
 ================================
 
-Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. Release 1.0 and release 1.1, which changes only the top's logic, are signed off (see Release 1.1 and Sign-off status), release 1.2 is in work (see Release 1.2), and so is a near-square derivative (see Near-square derivative). Each figure below names its run in `runs/`.
+Whistler-PUCCH is delivered as one hard block, the strip `pucch_top`, which holds four copies of the hardened partition `pucch_head` and the shared top logic with its three SRAMs. The chip places the strip between the uplink FFT and demapper to the north and the PUSCH equalizer to the south. It connects the four ingress streams on the north edge, the command and report streams on the east end, JTAG and scan on the west end, and supply through the bumps over the strip. Release 1.0 and release 1.1, which changes only the top's logic, are signed off (see Release 1.1 and Sign-off status), release 1.2 is in work (see Release 1.2), and a near-square derivative with the function of 1.1 is released (see Near-square derivative). Each figure below names its run in `runs/`.
 
 Outline
 -------
@@ -414,7 +414,7 @@ Points to note in these views:
 Near-square derivative
 ----------------------
 
-`pucch_top_square` is the same detector with the function of release 1.1 in a near-square outline, for a floorplan with no room for the strip. The chip sees the same ports, clocks, budgets, test access and behaviour as release 1.1. What differs is the outline, the places of the pins and the bump map. It is signed off on one build (run q02) and not yet released.
+`pucch_top_square` is the same detector with the function of release 1.1 in a near-square outline, for a floorplan with no room for the strip. The chip sees the same ports, clocks, budgets, test access and behaviour as release 1.1. What differs is the outline, the places of the pins and the bump map. It is released at commit 655aecd: the release run r07 built it from a clean checkout with the release bars, SIGNOFF PASS for the partition and the derivative, every project check and all 14 view checks passed, and its figures equal those of run q02 given below. With release 1.2 it takes the 1.2 RTL, which is not yet laid out.
 
 .. list-table:: Outline and partitions (`square/square.mk`)
    :header-rows: 1

@@ -309,12 +309,12 @@ Registers are 32 bits. Reserved bits read 0. The address is the whole 16-bit arg
      - ERR_PKT
      - RO
      - 0
-     - bits 15:0: malformed packets
+     - bits 15:0: malformed packets, counting up to 0xFFFF and holding there
    * - 0x04
      - ERR_CFG
      - RO
      - 0
-     - bits 15:0: rejected SLOT_CFG packets
+     - bits 15:0: rejected SLOT_CFG packets, counting up to 0xFFFF and holding there
    * - 0x05
      - RPT_DROP
      - RO

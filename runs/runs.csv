@@ -86,3 +86,7 @@ v02,55574f1,both,views,,,,,,,,views repeat byte for byte between builds of e06 a
 e07,b604171,pucch_top_eco,markers,,,,,,,,140 clock-spacing markers are 1.0 tapered pin ends read back under the tree's rule; drawn gaps 18 to 34 nm in both GDS
 c16,2b948e7,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 23 min with the derivative's lock and design checks
 x01,2b948e7,pucch_top_eco,rebuild,,,,,,,,1.0 top and 1.1 ECO built again on release 1.0's partition: routed.odb and both final netlists and DEFs equal to r05 and r06 (make compare-release)
+r07,655aecd,pucch_top_square,release,0.0255,0,0.0037,0,0,2946.2,,release-square from a clean clone in 2 h 54 min: SIGNOFF PASS pucch_head (29) and pucch_top_square (30) with the release bars and lock; every own check and 14 view checks pass; partition from RTL equal to r06; figures equal to q02
+k01,6b1f73c,both,checks,,,,,,,,make reset-data lists 17 framing and 3 BIST-link flops on the 1.1 RTL and none on 1.2; flat timing fails on -5.9 ps and -1.2 ps flat hold
+c17,6b1f73c,both,ci,,,,,,,,FAIL: the top's mutants caught 25 of 30 (new survivor in the test-mode bypass of u_head0.u_ing_rst_core); bench; coverage; partition mutants; placement checks; early runs and reset-data passed. Phase error_count then caught mutant 27 (26 of 30)
+d01,6b1f73c,pucch_head,grt,-0.0051,-0.039,-0.009,0,,10446.4,51879,1.2 RTL at THREADS=6 beside r07: worst setup in a search lane and the correlator; hold at cfg_data inputs; first detailed route killed by the out-of-memory killer

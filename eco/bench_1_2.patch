@@ -20,7 +20,37 @@
    endtask
  
    task automatic test_reset_ing();
-@@ -1803,6 +1809,9 @@
+@@ -1609,6 +1615,7 @@
+     int          err_cfg;
+     logic [31:0] head_enable;
+     logic [31:0] deadline;
++    bit          run;
+ 
+     watchdog_us = 160.0;
+     cmd_gap_percent = 20;
+@@ -1648,6 +1655,21 @@
+     expect_register(REG_RPT_DROP, 32'd0);
+ 
+     check_unconfigured();
++
++    enter_phase("error_count", run);
++    if (run)
++      check_error_count();
++  endtask
++
++  // ERR_CFG counts rejected SLOT_CFG packets up to 0xFFFF and stays there. A SLOT_CFG that
++  // ends on its header is one word long.
++  task automatic check_error_count();
++    start_phase();
++    for (int count = 0; count < 32'h1_0001; count++)
++      push_word(1'b1, {8'h03, 8'd0, 16'h0000});
++    wait_commands();
++    expect_register(REG_ERR_PKT, 32'd0);
++    expect_register(REG_ERR_CFG, 32'h0000_FFFF);
+   endtask
+ 
+   // Slots 1, 2 and 3 of the case get a truncated, a rejected and a late list, and bank 1 holds the
+@@ -1803,6 +1825,9 @@
      enter_phase("held_release", run);
      if (run)
        check_held_release();
@@ -30,7 +60,7 @@
    endtask
  
    // Slot n's symbols 0 and 1 take the ring positions of slot n - 2, so every head must write them
-@@ -2448,6 +2457,252 @@
+@@ -2448,6 +2473,252 @@
      finish_case();
    endtask
  

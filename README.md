@@ -18,7 +18,7 @@ Release 1.2 mends four faults of release 1.1 and two checks that were weaker tha
 - The BIST abort takes `trst_n` through a synchronizer of its assertion too, so a fall of `trst_n` always stops the engines (R34).
 - `make flat-timing` fails on any negative flat slack (R35), and CI runs bench, mutants and coverage on the delivered RTL (R36).
 
-`rtl/` holds release 1.2: release 1.1's RTL patch is folded in and the mends are made on top. The testbench is the 1.0 file `tb/pucch_tb.sv` with release 1.1's `eco/bench.patch` and 1.2's `eco/bench_slots.patch`, which make applies to a copy in `build/eco/src` that the top's sign-off configurations read. The new phases `late_join` (run `reset_core`) and `start_room` (run `outage`) fail on the 1.1 RTL and pass on 1.2, where all 12 runs pass. The partition's configuration keeps the 1.0 testbench with the 1.2 RTL of both levels, and its 12 runs pass too. Both levels are laid out afresh from `rtl/`, and the derivative from the strip top's synthesis. The structural check `make reset-data` lists every flop of a clock domain that takes an at-once copy of a reset as data without being cleared by it. It lists 17 registers of the framing logic and 3 of the BIST link on the 1.1 RTL, and none on 1.2.
+`rtl/` holds release 1.2: release 1.1's RTL patch is folded in and the mends are made on top. The testbench is the 1.0 file `tb/pucch_tb.sv` with release 1.1's `eco/bench.patch` and 1.2's `eco/bench_1_2.patch`, which make applies to a copy in `build/eco/src` that the top's sign-off configurations read. The new phases `late_join` (run `reset_core`) and `start_room` (run `outage`) fail on the 1.1 RTL and pass on 1.2, where all 12 runs pass. The phase `error_count` (run `malformed`) holds `ERR_CFG` at 0xFFFF after 65,537 rejected packets, which catches a mutant of its limit that no other run reached. The partition's configuration keeps the 1.0 testbench with the 1.2 RTL of both levels, and its 12 runs pass too. Both levels are laid out afresh from `rtl/`, and the derivative from the strip top's synthesis. The structural check `make reset-data` lists every flop of a clock domain that takes an at-once copy of a reset as data without being cleared by it. It lists 17 registers of the framing logic and 3 of the BIST link on the 1.1 RTL, and none on 1.2.
 
 Status: the RTL, the bench phases and the checks have landed. The layout of both levels and of the derivative from the 1.2 RTL, their sign-off with the release bars and the release run are still to come, so no 1.2 figure is given yet. The figures in the sections below are those of releases 1.0 and 1.1 and of the derivative's build of the 1.1 function.
 
@@ -28,11 +28,12 @@ Status: the RTL, the bench phases and the checks have landed. The layout of both
 - The FIFO's stale element as the ingress reset asserts (R33) is mended by reasoning and has no bench test.
 - The partition's configuration keeps the 1.0 testbench, so its runs, mutants and coverage do not include the new phases. The top's configuration holds the partition's RTL too and runs them.
 - The 12 bench runs took 55.7 s together on a loaded machine, 44.3 s of it without the new phases, against the 40 s that the sign-off command asks for.
+- The top's mutants: 26 of 30 and 18 of 20 caught. Survivor 6 changes only the test-mode bypass of `u_head0`'s new ingress reset synchronizer, whose output no bench run observes in test mode (`reset_ing` raises `test_mode` and checks only the ready signals). Survivors 2, 19 and 24 are the ones traced in run c01 (a bit of the correlator's exponent accumulator, the reset of a pointer synchronizer's first stage, one configuration word's clock gate), and 102 and 104 the ones argued in run m01.
 - `make reset-data` treats the partitions as black boxes at the top, so a path from an at-once reset copy inside a partition out to the top's flops is not checked. No partition output is driven combinationally from one in the current RTL.
 
 Releases 1.0 and 1.1 build at commit 655aecd: there, `make -j 3 signoff` builds 1.1 (the top as an ECO of its 1.0 layout) and `make -j 3 signoff-1.0` builds 1.0. The ECO's scripts, RTL patch and make file (`eco/`) and its sign-off configuration (`signoff/pucch_top_eco.toml`) stay in the tree, outside the build and CI. Both tops are streamed by `eco/gds_eco.py`, which writes each cell once, and checked by `eco/check_gds_cells.py`.
 
-## Near-square derivative (in work)
+## Near-square derivative, released with the function of 1.1
 
 The same detector with the function of release 1.1 in a near-square outline, `pucch_top_square`, for a chip floorplan with no room for the strip: two rows of two partitions, the north row R0 and the south row MX, with the top's logic and its three SRAMs in the band between them. The partition is the released one, byte for byte. The top is laid out afresh from the synthesis of 1.1's patched RTL (`square/`, plan section "Near-square derivative", review rows R25 to R30) and has its own sign-off configuration, `signoff/pucch_top_square.toml`, with its own locked limits and bump map and the bench, mutants and coverage of the 1.1 top.
 
@@ -40,9 +41,9 @@ The same detector with the function of release 1.1 in a near-square outline, `pu
 
 The routed derivative of run q02: `u_head0` and `u_head1` in the north row, `u_head2` and `u_head3` mirrored in the south row, the band with the sum buffer's two SRAMs facing each other in its middle and the report queue's SRAM near the stream pins at the east end, JTAG and scan at the west end, the ingress pins on the north and south edges and `clk` in the channel between the north partitions.
 
-Run q02 built it once in a working checkout whose flow and derivative scripts are those of commit bebcbe9, and `signoff run --record` gave **SIGNOFF PASS pucch_top_square** (29 checks, `lock` among them), beside the partition's SIGNOFF PASS on the same build. Every project check passed, and so did all 14 checks of its views. It is not yet signed off as a release: the release run (`make release-square` from a clean checkout) is still to come.
+Run r07 built it from a clean checkout of commit 655aecd with one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release release-square` in 2 h 54 min: **SIGNOFF PASS pucch_top_square** (30 checks) and **SIGNOFF PASS pucch_head** (29 checks), both with the release bars and `lock`, every project check passed, and so did all 14 checks of its views (run record `runs/r07_square_release.rst`). The partition built there from RTL is release 1.0's, byte for byte, and every sign-off figure equals that of run q02, which built the derivative first and recorded its figures in `runs/signoff.csv`. The derivative is released at 655aecd. At later commits `make release-square` builds it from the 1.2 RTL, which is not yet laid out.
 
-| target | specification | measured (q02) |
+| target | specification | measured (r07, equal to q02) |
 |---|---|---|
 | outline | aspect 0.8 to 1.25, at most 98,000 um2 | 300 x 309.42 um, aspect 0.970, 92,826 um2 |
 | channels between partitions | at most 12 um | 9.456 um in both rows |
@@ -67,7 +68,7 @@ Summed drop of each placement, strip (r04) against the derivative (q02), at the 
 | `u_head2` | 1.077, 1.346 | 1.155, 1.443 | 1.083, 1.353 (MX) | 0.979, 1.223 |
 | `u_head3` | 1.618, 2.023 | 1.079, 1.349 | 1.131, 1.414 (MX) | 0.918, 1.148 |
 
-Worst paths of the derivative's sign-off (q02):
+Worst paths of the derivative's sign-off (r07 and q02):
 
 ```
 setup func  SS +0.0255 ns  rpt_ready -> rpt_data[36]_reg
@@ -79,12 +80,13 @@ hold  shift FF +0.0037 ns  sum_wr_data[9]_reg -> u_sum_buf.u_sram1.u_mem
 
 - Floorplan, pins, bumps, grid, placement, tree and routing by scripts driven by make (`square/square.mk`, build folder `build/pucch_top_square`), judged at global route before the first detailed route (run q01).
 - SIGNOFF PASS of one full build with `--record`, its figures in `runs/signoff.csv` (q02).
+- The release run from a clean checkout at 655aecd: SIGNOFF PASS of the partition and the derivative with the release bars and `lock`, every project check and all 14 view checks, in 2 h 54 min against the plan's 5 h 20 min, and the partition from RTL byte for byte release 1.0's (r07).
 - 1.0 and 1.1 still build as released: at commit 2b948e7, on release 1.0's partition, the 1.0 top's routed database, netlist and DEF and the ECO's netlist and DEF came out byte for byte those of r05 and r06 (`make compare-release`, run x01). The partition itself was copied in, not rebuilt.
 - The project's checks on the derivative: floorplan against its plan, flat timing, the IR maps of the four placements with the mirrored frames, scan shift of all 20 outputs, four-state simulation, BIST of all 19 macros, and the stream's check of one top cell with each cell defined once.
 
 ### Open for the derivative
 
-- The release run: one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release release-square` from a clean checkout cloned where it runs, planned to end within 5 h 20 min (plan, Release run).
+- The derivative with the 1.2 RTL: its layout, sign-off and release run.
 - The hold margin into the sum buffer's SRAM at FF is 3.7 ps, as thin as the strip's 4.1 ps.
 
 ## Release 1.1
