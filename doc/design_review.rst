@@ -176,7 +176,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The framing logic read the ingress reset as data from a synchronizer that clears at once, while only the core reset clears it. Its flops could take the reset at different edges, and a slot cut by the reset could end unreported or be reported complete with the symbols of an older slot. The FIFO's core side fed it from flops cleared at once as well: the write pointer's synchronizer cleared between edges and the read pointer at the next edge, so `fifo_valid` could change between edges and show a stale element for a cycle.
      - high
      - The ingress reset reaches the core domain through a synchronizer of its assertion too (`port_rst_sync`). The framing logic takes it at one edge, and the FIFO's core side a cycle later. The FIFO shows no element while its core side is in reset. The constraints bound the ingress reset in func only into its two synchronizers.
-     - `make reset-data`, which lists 17 registers of the framing logic on the earlier RTL, and the crossing entries of the partition's sign-off. The stale element has no bench test.
+     - `make reset-data`, which lists 17 registers of the framing logic on the earlier RTL, the crossing entries of the partition's sign-off, and bench phase `idle_reset` of run `reset_ing` (an ingress reset of an idle head whose FIFO's read pointer rests on the entry of an element flagged first), which fails on the earlier RTL and on the mended one without the FIFO's mask
    * - R34
      - The BIST abort was an edge detector on the `clk` copy of `trst_n` from a synchronizer that clears at once. If the flop that remembered the copy's high took the fall one edge before the abort flops, the abort never rose, and the engines ran on after `trst_n`.
      - high

@@ -9,7 +9,7 @@
      watchdog_us = 80.0;
      cmd_gap_percent = 0;
      ing_start_gap = 40;
-@@ -1250,6 +1252,10 @@
+@@ -1250,10 +1252,15 @@
  
      cmd_gap_percent = 20;
      run_case("small", 40);
@@ -20,7 +20,23 @@
    endtask
  
    task automatic test_reset_ing();
-@@ -1609,6 +1615,7 @@
+     int target;
++    bit run;
+ 
+     watchdog_us = 120.0;
+     load_case("small_h1_out");
+@@ -1312,6 +1319,10 @@
+     for (int head = 0; head < 4; head++)
+       if (!ing_ready[head])
+         fail($sformatf("ing%0d_ready low 8 cycles after reset in test mode with ing%0d_clk stopped", head, head));
++
++    enter_phase("idle_reset", run);
++    if (run)
++      check_idle_reset();
+   endtask
+ 
+   function automatic bit started(input int head, input int slot, input int elements);
+@@ -1609,6 +1620,7 @@
      int          err_cfg;
      logic [31:0] head_enable;
      logic [31:0] deadline;
@@ -28,7 +44,7 @@
  
      watchdog_us = 160.0;
      cmd_gap_percent = 20;
-@@ -1648,6 +1655,21 @@
+@@ -1648,6 +1660,21 @@
      expect_register(REG_RPT_DROP, 32'd0);
  
      check_unconfigured();
@@ -50,7 +66,7 @@
    endtask
  
    // Slots 1, 2 and 3 of the case get a truncated, a rejected and a late list, and bank 1 holds the
-@@ -1803,6 +1825,9 @@
+@@ -1803,6 +1830,9 @@
      enter_phase("held_release", run);
      if (run)
        check_held_release();
@@ -60,7 +76,7 @@
    endtask
  
    // Slot n's symbols 0 and 1 take the ring positions of slot n - 2, so every head must write them
-@@ -2448,6 +2473,252 @@
+@@ -2448,6 +2478,349 @@
      finish_case();
    endtask
  
@@ -308,6 +324,103 @@
 +    if (outcomes[0] == 0 || outcomes[1] == 0)
 +      fail($sformatf("the window of slot 4 never closed at head 3's first element (%0d attempts waited, %0d joined)",
 +                     outcomes[0], outcomes[1]));
++  endtask
++
++  // INGRESS RESET OF AN IDLE HEAD
++  localparam int IDLE_DEADLINE = 300;
++  localparam int IDLE_SKEW     = 2000;  // head 3 starts slot 0 about 850 cycles after heads 0 to 2
++
++  // Heads 0 to 2 send slot 0, which has no list and ends one DEADLINE after their reports. Head 3
++  // then starts slot 0 after its release and is released at once, so it discards the slot. Its
++  // stream for slot 0 is exactly its first 8 elements, so once the head has taken them its FIFO is
++  // empty and the read pointer rests on the entry of the element flagged ing3_first. An ingress
++  // reset must not start a slot from that entry. All four heads then send slot 1, with the list
++  // and data of the case's slot 1, and slot 2 without a list.
++  task automatic check_idle_reset();
++    int          source [16];
++    int          keep [16];
++    int          report_at [MAX_SLOTS + 1];
++    logic [63:0] joined [4];
++    int          length;
++
++    // Out of test mode inside a core reset, with the ingress clocks running again
++    @(negedge clk);
++    rst_n = 1'b0;
++    repeat (8) @(negedge clk);
++    test_mode = 1'b0;
++    ing_clocks_on = 1'b1;
++    start_phase();
++    check_online = 1'b0;
++    ing_start_gap = 0;
++    load_case("small");
++    report_slots(report_at);
++    length = report_at[2] - report_at[1];
++    for (int index = 0; index < length; index++)
++      joined[index] = exp_mem[report_at[1] + index];
++
++    // Streams and reports
++    source = '{default: 0};
++    source[1] = 1;
++    keep = '{default: SLOT_ELEMENTS};
++    for (int head = 0; head < 3; head++)
++      compose_stream(head, 3, source, keep);
++    keep[0] = 8;
++    compose_stream(3, 3, source, keep);
++    index_case();
++
++    exp_count = 1;
++    exp_mem[1] = unconfigured_end(0);
++    for (int index = 0; index < length; index++) begin
++      exp_count++;
++      exp_mem[exp_count] = joined[index];
++    end
++    exp_count++;
++    exp_mem[exp_count] = unconfigured_end(2);
++
++    // Registers and lists
++    write_reg(REG_DEADLINE, IDLE_DEADLINE);
++    write_reg(REG_SLOT_SKEW, IDLE_SKEW);
++    push_list(1, 8'hFE);
++    push_list(2, 1);
++    wait_commands();
++
++    // Slot 0, and head 3 after its release
++    ing_hold = '{1'b0, 1'b0, 1'b0, 1'b1};
++    start_session(0);
++    cfg_sent = 1;
++    wait_slot_ends(1, 4000, "slot 0 without head 3");
++    ing_hold[3] = 1'b0;
++    for (int cycle = 0; ing_pos[3] < ing_slot_begin[3][1]; cycle++) begin
++      if (cycle >= 1000)
++        fail($sformatf("head 3 took %0d of the 8 elements of its slot 0", ing_pos[3] - 1));
++      @(negedge clk);
++    end
++    repeat (200) @(posedge clk);
++
++    // Minimum ingress reset with head 3 idle
++    @(posedge ing_clk[3]);
++    #1.0;
++    ing_rst_n[3] = 1'b0;
++    #20.0;
++    ing_rst_n[3] = 1'b1;
++    $display("ing3_rst_n asserted for 20 ns with head 3 idle, its FIFO empty after the 8 elements of its slot 0");
++
++    // A slot started by the reset would be reported invalid at once and end one DEADLINE later
++    repeat (2 * IDLE_DEADLINE) begin
++      @(posedge clk);
++      if (slot_end_seen > 1)
++        fail($sformatf("slot %0d ended with head mask 0x%0h after the ingress reset of idle head 3, %s",
++                       received[1][59:52], received[1][51:48], "while every stream was paused"));
++    end
++
++    // Slots 1 and 2 from all four heads
++    cfg_sent = 3;
++    wait_slot_ends(3, 20000, "slots 1 and 2 after the ingress reset of head 3");
++    expect_mask(1, 4'hF, "all four heads sent slot 1 after the ingress reset of head 3");
++    expect_mask(2, 4'h0, "slot 2 has no list");
++    finish_case();
++    compare_received();
++    check_online = 1'b1;
 +  endtask
 +
    // MAIN
