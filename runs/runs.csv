@@ -89,5 +89,6 @@ x01,2b948e7,pucch_top_eco,rebuild,,,,,,,,1.0 top and 1.1 ECO built again on rele
 r07,655aecd,pucch_top_square,release,0.0255,0,0.0037,0,0,2946.2,,release-square from a clean clone in 2 h 54 min: SIGNOFF PASS pucch_head (29) and pucch_top_square (30) with the release bars and lock; every own check and 14 view checks pass; partition from RTL equal to r06; figures equal to q02
 k01,6b1f73c,both,checks,,,,,,,,make reset-data lists 17 framing and 3 BIST-link flops on the 1.1 RTL and none on 1.2; flat timing fails on -5.9 ps and -1.2 ps flat hold
 c17,6b1f73c,both,ci,,,,,,,,FAIL: the top's mutants caught 25 of 30 (new survivor in the test-mode bypass of u_head0.u_ing_rst_core); bench; coverage; partition mutants; placement checks; early runs and reset-data passed. Phase error_count then caught mutant 27 (26 of 30)
-d01,6b1f73c,pucch_head,grt,-0.0051,-0.039,-0.009,0,,10446.4,51879,1.2 RTL at THREADS=6 beside r07: worst setup in a search lane and the correlator; hold at cfg_data inputs; first detailed route killed by the out-of-memory killer
+d01,6b1f73c,pucch_head,grt,-0.0051,-0.039,-0.009,0,,10446.4,51879,1.2 RTL at THREADS=6 beside r07: worst setup in a search lane and the correlator; hold at cfg_data inputs; first detailed route killed by the out-of-memory killer; run again: routed 12:41, ECO's extraction setup -8.8 ps (3 endpoints; a configuration word to scan_out[1]) repaired by 4 resizes to +6.0 ps, hold +5.4 ps func and +4.2 ps shift
 c18,ad1a3b9,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 16 min; bench, mutants (top 26 of 30 and 18 of 20) and coverage on the delivered RTL; reset-data; partition placement checks; early runs
+c19,95a08d4,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 15 min with the phase idle_reset; top mutants 26 of 30 and 18 of 20
