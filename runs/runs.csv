@@ -93,3 +93,5 @@ d01,6b1f73c,pucch_head,grt,-0.0051,-0.039,-0.009,0,,10446.4,51879,1.2 RTL at THR
 c18,ad1a3b9,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 16 min; bench, mutants (top 26 of 30 and 18 of 20) and coverage on the delivered RTL; reset-data; partition placement checks; early runs
 c19,95a08d4,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 15 min with the phase idle_reset; top mutants 26 of 30 and 18 of 20
 d01s,6b1f73c,pucch_head,signoff,-0.0060,-0.0248,0.0040,0,0,7623.2,43213,sign-off of the 1.2 partition from run d01 (THREADS=6): FAIL on slack (setup -6.0 ps from cfg_data[10] to cfg_data_q[10]_reg; 10 input endpoints) and record (17 exceptions and 19614 excepted endpoints against 16 and 19564 recorded for 1.0; wire +2.0%); crossings with the narrowed entries; lock; bench; mutants; coverage; equiv; lvs; drc; ir and 20 more pass; 28.28 mW
+d01t,6b1f73c,pucch_top,signoff,0.0065,0,0.0026,0,0,3108.4,18421,sign-off of the 1.2 strip top from run d01 on the d01 partition (THREADS=6): 28 checks pass (slack setup +6.5 ps and hold +2.6 ps; crossings with the narrowed trst_n entries; equiv; rtl; lvs; drc; routing; ir 1.028%; mutants; bench; coverage); levels fails on the partition's FAIL and record on the changed design; 129.57 mW
+c20,2ad8197,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 16 min

@@ -20,12 +20,12 @@ Release 1.2 mends four faults of release 1.1 and two checks that were weaker tha
 
 `rtl/` holds release 1.2: release 1.1's RTL patch is folded in and the mends are made on top. The testbench is the 1.0 file `tb/pucch_tb.sv` with release 1.1's `eco/bench.patch` and 1.2's `eco/bench_1_2.patch`, which make applies to a copy in `build/eco/src` that the top's sign-off configurations read. The new phases `late_join` (run `reset_core`) and `start_room` (run `outage`) fail on the 1.1 RTL and pass on 1.2, where all 12 runs pass. The phase `idle_reset` (run `reset_ing`) resets the ingress of an idle head whose FIFO shows a stale element flagged first, and fails on the 1.1 RTL and without the FIFO's mask. The phase `error_count` (run `malformed`) holds `ERR_CFG` at 0xFFFF after 65,537 rejected packets, which catches a mutant of its limit that no other run reached. The partition's configuration keeps the 1.0 testbench with the 1.2 RTL of both levels, and its 12 runs pass too. Both levels are laid out afresh from `rtl/`, and the derivative from the strip top's synthesis. The structural check `make reset-data` lists every flop of a clock domain that takes an at-once copy of a reset as data without being cleared by it. It lists 17 registers of the framing logic and 3 of the BIST link on the 1.1 RTL, and none on 1.2.
 
-Status: the RTL, the bench phases and the checks have landed. The layout of both levels and of the derivative from the 1.2 RTL, their sign-off with the release bars and the release run are still to come, so no 1.2 sign-off figure is given yet. A development build of the 1.2 partition (run d01, at 6 threads) had no overflow at global route, and its routed database read setup +6.0 ps after four resizes and hold +5.4 ps (func) and +4.2 ps (shift) in its ECO's sessions. Its sign-off (27 checks passed, `crossings` among them with the narrowed entries) failed on `slack`, setup -6.0 ps from `cfg_data[10]` to its input register (10 input endpoints, the path that had +3.4 ps in 1.0), and on `record`, since the design changed (17 exceptions against 16, wire length +2.0%). The figures in the sections below are those of releases 1.0 and 1.1 and of the derivative's build of the 1.1 function.
+Status: the RTL, the bench phases and the checks have landed. The layout of both levels and of the derivative from the 1.2 RTL, their sign-off with the release bars and the release run are still to come, so no 1.2 sign-off figure is given yet. A development build of the 1.2 partition (run d01, at 6 threads) had no overflow at global route, and its routed database read setup +6.0 ps after four resizes and hold +5.4 ps (func) and +4.2 ps (shift) in its ECO's sessions. Its sign-off (27 checks passed, `crossings` among them with the narrowed entries) failed on `slack`, setup -6.0 ps from `cfg_data[10]` to its input register (10 input endpoints, the path that had +3.4 ps in 1.0), and on `record`, since the design changed (17 exceptions against 16, wire length +2.0%). The 1.2 strip top of the same build, streamed with each cell once, passed 28 checks of its sign-off, with setup +6.5 ps, hold +2.6 ps and drop 1.028%, and failed only `levels`, on the partition's verdict, and `record` (run d01t). The figures in the sections below are those of releases 1.0 and 1.1 and of the derivative's build of the 1.1 function.
 
 ### Open in 1.2
 
 - The layout of both levels and of the derivative from the 1.2 RTL, their sign-off with the release bars, the project's checks on them and the release run.
-- The partition's `cfg_data` input paths miss setup by up to 6.0 ps in the development build d01, and the sign-off record must be written again from the first passing 1.2 run (`--record`).
+- The partition's `cfg_data` input paths miss setup by up to 6.0 ps in the development build d01, the top's hold margin there is 2.6 ps, and the sign-off records of both levels must be written again from the first passing 1.2 run (`--record`).
 - The partition's configuration keeps the 1.0 testbench, so its runs, mutants and coverage do not include the new phases. The top's configuration holds the partition's RTL too and runs them.
 - The 12 bench runs take 51 s together with the new phases on a loaded machine (44 s without them), against the 40 s that the sign-off command asks for.
 - The top's mutants: 26 of 30 and 18 of 20 caught. Survivor 6 changes only the test-mode bypass of `u_head0`'s new ingress reset synchronizer, whose output no bench run observes in test mode (`reset_ing` raises `test_mode` and checks only the ready signals). Survivors 2, 19 and 24 are the ones traced in run c01 (a bit of the correlator's exponent accumulator, the reset of a pointer synchronizer's first stage, one configuration word's clock gate), and 102 and 104 the ones argued in run m01.
