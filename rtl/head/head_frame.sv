@@ -54,6 +54,7 @@ module head_frame (
   logic [2:0] slot_seen;
   logic       took_newest;      // this head started the newest slot
   logic       opening;          // a slot that this head opened is not yet counted
+  logic       took_now;         // took_newest, counting a step of the slot number in this cycle
   logic [2:0] next_slot;
   logic       next_opens;
   logic       next_room;
@@ -98,30 +99,26 @@ module head_frame (
 
   // SLOT NUMBER
   // The head takes the newest slot if that started less than the skew window ago and the head
-  // has not taken it yet, and otherwise the next one. Its own count is not trusted, because a
-  // reset or an outage can hide any number of slot boundaries from it. Whether it took the
-  // newest slot is a flag, cleared by every new slot that it did not open, since a 3-bit slot
-  // number repeats after eight slots.
+  // has not taken it yet, and otherwise the next one, which it opens. Its own count is not
+  // trusted, because a reset or an outage can hide any number of slot boundaries from it. Whether
+  // it took the newest slot is a flag, cleared by every new slot that it did not open, since a
+  // 3-bit slot number repeats after eight slots. The number, and whether a start opens it, are
+  // decided in the cycle of the start, from that cycle's count and window, and from the flag as a
+  // step of the count in that cycle leaves it.
   logic slot_step;
 
-  assign slot_step = slot_next != slot_seen;
-  assign next_bank = next_slot[0];
-  assign next_base = {3'd0 - next_slot, 1'b0};
+  assign slot_step  = slot_next != slot_seen;
+  assign took_now   = slot_step ? opening : took_newest;
+  assign next_opens = ~slot_open | took_now;
+  assign next_slot  = next_opens ? slot_next : slot_next - 3'd1;
+  assign next_bank  = next_slot[0];
+  assign next_base  = {3'd0 - next_slot, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_seen  <= '0;
-      next_slot  <= '0;
-      next_opens <= 1'b1;
+      slot_seen <= '0;
     end else begin
       slot_seen <= slot_next;
-      if (slot_open & ~took_newest) begin
-        next_slot  <= slot_next - 3'd1;
-        next_opens <= 1'b0;
-      end else begin
-        next_slot  <= slot_next;
-        next_opens <= 1'b1;
-      end
     end
   end
 
@@ -132,13 +129,9 @@ module head_frame (
     if (!rst_n) begin
       took_newest <= 1'b0;
       opening     <= 1'b0;
-    end else if (slot_step) begin
-      took_newest <= opening | (start & next_opens);
-      opening     <= 1'b0;
-    end else if (start & next_opens) begin
-      opening <= 1'b1;
-    end else if (start) begin
-      took_newest <= 1'b1;
+    end else begin
+      took_newest <= took_now | (start & ~next_opens);
+      opening     <= (opening & ~slot_step) | (start & next_opens);
     end
   end
 
