@@ -210,7 +210,7 @@ $(TOP)/pucch_top.lef: $(TOP)/final.odb flow/abstract.tcl
 BENCH_TREE    := build/eco
 BENCH_SRC     := $(BENCH_TREE)/src
 BENCH_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*')
-BENCH_PATCHES := eco/bench.patch eco/bench_1_2.patch
+BENCH_PATCHES := eco/bench.patch eco/bench_1_2.patch eco/bench_1_3.patch
 .PHONY: bench-src
 bench-src: $(BENCH_TREE)/src.ok
 $(BENCH_TREE)/src.sha: $(BENCH_SOURCES) $(BENCH_PATCHES) FORCE

@@ -192,3 +192,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The delivered RTL is the one in `rtl/`, and CI runs bench, mutants and coverage on it.
      - `make ci`
+   * - R37
+     - A head registered the number of its next slot, and whether a start opens it, from the count, the window and its flag of the cycle before. When the count stepped because another head had opened a slot, a start in the next cycle still read "open the next number". The head opened a slot of its own with the data of the slot that it should have joined, and every later slot carried a number one above the sequencer's count.
+     - high
+     - The number, and whether the start opens it, are decided in the cycle of the start, from that cycle's count and window and from the flag as a step of the count in that cycle leaves it.
+     - bench phase `start_step` of run `reset_core`, where head 3 starts 11 slots 4 to 14 cycles after heads 0 to 2, which fails on the earlier framing logic with head mask 0x7 for the slot that head 3 starts 9 cycles late

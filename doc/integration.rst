@@ -478,6 +478,15 @@ The LEF of run q02 has 140 signal pins on the north edge, 138 on the south, 102 
 
 `make square-views` writes the derivative's hand-off views into `build/pucch_top_square/views`: the same files as the strip's (see Hand-off views), with `pucch_top.gds`, `.lef`, `.v`, `_pg.v`, `.spef`, the models at SS, TT and FF and the SDC of both modes of the derivative, and the partition's views. All 14 checks of the views passed in q02. In the GDS the south partitions are placed mirrored (KLayout's m0), with their origin at the top of their outline.
 
+Release 1.3
+-----------
+
+Release 1.3 mends one fault of release 1.2 (design review, R37). It keeps every port, budget and bump of 1.2. Both levels and the derivative are laid out afresh from the mended RTL, so every view changes.
+
+Release notes of 1.3:
+
+- A head whose slot start falls in the cycle after the sequencer's count steps joins the slot that another head has just opened, instead of opening the next number.
+
 Release 1.2
 -----------
 

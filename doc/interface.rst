@@ -142,6 +142,8 @@ The sequencer numbers slots from 0 at core reset, in the order in which their fi
 - the newest slot, if some head started it less than `SLOT_SKEW` cycles of `clk` earlier and this head has not yet started it,
 - otherwise the next number, which opens a new slot.
 
+The head applies the rule to the count and window as they stand at the head in the cycle of the start. A start in the cycle after the count steps therefore joins the slot that another head has just opened.
+
 The choice is unambiguous while every head starts each slot within `SLOT_SKEW` cycles of the first head to start it, and `SLOT_SKEW` is shorter than the slot period less that skew. At 30 kHz subcarrier spacing the slot period is 500,000 cycles, and the reset value of 250,000 allows a skew of up to 250,000 cycles (250 us). The host must keep the register inside these bounds. A head that lags by more than `SLOT_SKEW` takes the next number, and its results then join the wrong slot.
 
 A head reports each slot before it starts the next one, so the sequencer counts a report from a head towards the slot that the head last started with that bank, and only while that slot waits for its search. A report that arrives once the search of its slot has started is ignored.
