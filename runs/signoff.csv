@@ -1,18 +1,18 @@
 name,figure,value
 pucch_head,bench_slot_cycles,62312
-pucch_head,cell_area_um2,7630.57
+pucch_head,cell_area_um2,7626.19
 pucch_head,core_area_um2,16669.3
 pucch_head,die_area_um2,16743.7
-pucch_head,excepted_endpoints,19614
+pucch_head,excepted_endpoints,19594
 pucch_head,exceptions,17
-pucch_head,hold_slack_ns,0.004082
+pucch_head,hold_slack_ns,0.00648
 pucch_head,max_delays_ns,13.0345
 pucch_head,period_ns,1
-pucch_head,power_mw,28.277
-pucch_head,setup_slack_ns,0.003601
-pucch_head,synth_cells,43213
-pucch_head,timed_endpoints,46903
-pucch_head,wire_length_um,249054
+pucch_head,power_mw,28.1114
+pucch_head,setup_slack_ns,0.007587
+pucch_head,synth_cells,43385
+pucch_head,timed_endpoints,46883
+pucch_head,wire_length_um,246096
 pucch_top,bench_slot_cycles,62312
 pucch_top,cell_area_um2,3102.97
 pucch_top,core_area_um2,97516.8
