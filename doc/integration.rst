@@ -481,7 +481,12 @@ The LEF of run q02 has 140 signal pins on the north edge, 138 on the south, 102 
 Release 1.3
 -----------
 
-Release 1.3 mends one fault of release 1.2 (design review, R37). It keeps every port, budget and bump of 1.2. Both levels and the derivative are laid out afresh from the mended RTL, so every view changes.
+Release 1.3 mends one fault of release 1.2 (design review, R37). It keeps every port, budget and bump of 1.2. Both levels and the derivative are laid out afresh from the mended RTL, so every view changes. Run r09 built them (run record r09; the README gives its sign-off state). The figures in the sections above are those of 1.1 unless they name a later run. What changes for the chip team:
+
+- The partition's input ports keep their budgets, with setup +7.6 ps at SS on `cfg_data[16]`, and its worst hold is +6.5 ps at FF, into an SRAM's write data. One `scan_en` branch buffer is SLVT, which keeps a clock gate's enable under the slew limit.
+- The strip top's worst setup is +5.6 ps at SS (`rpt_ready` to the report skid register) and its worst hold +2.0 ps at FF, on the north bus. The derivative's are +10.6 ps and +4.9 ps.
+- Power at the workload (estimates): partition 28.11 mW, strip 128.91 mW, derivative 128.12 mW. Sign-off drop: partition 0.212%, strip 1.022%, derivative 0.950%. The own check's worst summed drop is 1.429% (strip, `u_head3` VDD, 1.786% at 1.25 times) and 1.230% (derivative, `u_head0` VDD, 1.538%).
+- The views of both tops passed all 14 of their checks. The flat timing of each top with four partition copies passed, with hold +13.6 ps (strip) and +12.9 ps (derivative) at FF.
 
 Release notes of 1.3:
 
@@ -519,6 +524,6 @@ Release 1.1 corrects the sequencer at the top (interface note, Slot numbers and 
 Sign-off status
 ---------------
 
-The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Release 1.0 is commit f142333. Its design and every input of the flow are those of commit 5e7df85, which the release run r04 built from a clean checkout with the release bars; f142333 changes only make's order of the two levels' sign-off runs. In r04 `pucch_head` passed `signoff run --release` with 29 checks (worst setup +3.4 ps, hold +2.3 ps, 28.04 mW, drop 0.212%). The top's first release run started before the partition's had written its verdict, so its check `levels` failed and its power left the partitions out; run again on the same build after the partition's run, it passed with 30 checks (setup +23.1 ps, hold +4.3 ps, 128.3 mW for the strip, drop 1.019%). Every project check passed on r04's databases: the floorplan of both levels, flat timing, the IR maps of the four placements, scan shift, four-state simulation and BIST. Run r05 then built f142333 from a clean checkout with one `make signoff` and the release bars: SIGNOFF PASS at both levels with the same figures, r04's routed netlists byte for byte, and every project check passed. Release 1.1 is commit cc6f204, signed off by the release run r06 in the same way (run record r06). Release 1.2 and its derivative were signed off on the build of run r08 (see Release 1.2).
+The sign-off command (`signoff run`) is the only sign-off; `signoff/pending` lists every item that is still open, each with its reason and figure, and the README gives the state of the latest run. Release 1.0 is commit f142333. Its design and every input of the flow are those of commit 5e7df85, which the release run r04 built from a clean checkout with the release bars; f142333 changes only make's order of the two levels' sign-off runs. In r04 `pucch_head` passed `signoff run --release` with 29 checks (worst setup +3.4 ps, hold +2.3 ps, 28.04 mW, drop 0.212%). The top's first release run started before the partition's had written its verdict, so its check `levels` failed and its power left the partitions out; run again on the same build after the partition's run, it passed with 30 checks (setup +23.1 ps, hold +4.3 ps, 128.3 mW for the strip, drop 1.019%). Every project check passed on r04's databases: the floorplan of both levels, flat timing, the IR maps of the four placements, scan shift, four-state simulation and BIST. Run r05 then built f142333 from a clean checkout with one `make signoff` and the release bars: SIGNOFF PASS at both levels with the same figures, r04's routed netlists byte for byte, and every project check passed. Release 1.1 is commit cc6f204, signed off by the release run r06 in the same way (run record r06). Release 1.2 and its derivative were signed off on the build of run r08 (see Release 1.2), and release 1.3 is the build of run r09 (see Release 1.3).
 
 The power and drop figures of this note that rest on the SRAM's typical-only model are estimates. The figures of the views' checks above come from the first pass (run v01). The views of runs r03 and r04 were built by `make views` and passed all 14 of their checks (`make check-views`: LEF and GDS of both levels, the timing models at SS, TT and FF, and the SDC of both modes), with their checksum manifest in `build/views/manifest.sha256`.

@@ -101,3 +101,7 @@ r08,f894cf4,pucch_head,signoff,0.0036,0,0.0041,0,0,7630.6,43213,release 1.2 buil
 r08t,f894cf4,pucch_top,signoff,0.0141,0,0.0012,0,0,3103.0,18421,release 1.2 strip top on r08's partition: SIGNOFF PASS with --record (29 checks) and with --release at 19b195d (30 checks with levels; record and lock); setup +14.1 ps at rpt_ready; hold +1.2 ps FF into a sum buffer SRAM; 129.57 mW; drop 1.028%; own checks and 14 view checks pass
 r08s,f894cf4,pucch_top_square,signoff,0.0430,0,0.0026,0,0,2948.5,18421,release 1.2 derivative on r08's partition: SIGNOFF PASS with --record (29 checks) and with --release at 19b195d (30 checks with levels; record and lock); setup +43.0 ps; hold +2.6 ps FF; 128.78 mW; drop 0.955%; own checks and 14 view checks pass
 c22,19b195d,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 35 min at low priority beside the release sign-off of both tops (load about 28 on 15 cores)
+c23,9717dae,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 14 min beside the start of run r09; top mutants 26 of 30 and 17 of 20 with survivor 90 in the draw
+r09,a5bfd67,pucch_head,signoff,0.0076,0,0.0065,0,0,7626.2,43385,release 1.3 build in one checkout (make started at 9717dae and restarted at a5bfd67): first sign-off failed electrical (slew 324.6 ps at a clock gate enable on scan_en) and record (excepted_endpoints); after the trim's slew swap SIGNOFF PASS with --record (28 checks) and with --release at 5a688f8 (29 checks); 28.11 mW; drop 0.212%
+r09t,a5bfd67,pucch_top,signoff,0.0056,0,0.0020,0,0,3109.0,18421,release 1.3 strip top on r09's partition: SIGNOFF PASS with --release at 5a688f8 (30 checks with levels; record against 1.2's figures and lock); setup +5.6 ps at rpt_ready; hold +2.0 ps FF on the north bus; 128.91 mW; drop 1.022%; own checks and 14 view checks pass
+r09s,a5bfd67,pucch_top_square,signoff,0.0106,0,0.0049,0,0,2946.0,18421,release 1.3 derivative on r09's partition: SIGNOFF FAIL with --release at 5a688f8 on record alone (setup +10.6 ps against 1.2's +43.0 ps); 29 checks passed; 128.12 mW; drop 0.950%; own checks and 14 view checks pass; record run on the same build started

@@ -6,61 +6,57 @@ The design is a strip in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): four identical ha
 
 ![routed top](doc/img/pucch_top_routed.png)
 
-The routed top `pucch_top` of run r08 (release 1.2): four copies of `pucch_head` placed R0 from its abstract, the top region with its three SRAMs between the second and third, the south channel with the east-west buses and their registers, the ingress pins and their buffers along the north margin, command and report at the east end and test at the west. The routed partition is drawn further down.
+The routed top `pucch_top` of run r09 (release 1.3): four copies of `pucch_head` placed R0 from its abstract, the top region with its three SRAMs between the second and third, the south channel with the east-west buses and their registers, the ingress pins and their buffers along the north margin, command and report at the east end and test at the west. The routed partition is drawn further down.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 mends four faults of release 1.1 and two checks that were weaker than the specification (design review R31 to R36):
+Release 1.3 mends one fault of release 1.2 (design review R37). A head whose slot start fell in the cycle after the sequencer's count stepped, because another head had just opened that slot, opened the next number instead of joining. It then carried the slot's data under a number one above the host's count, and so did every later slot. The head now decides the number, and whether its start opens it, in the cycle of the start, from that cycle's count, window and flag. Ports, budgets, bumps and outlines are those of 1.2.
 
-- A head that rejoins after a core reset, or after an outage of seven slots, takes the open slot's number instead of opening one of its own (R31).
-- A head judges the room of a bank for the number that its slot start takes in the same cycle, so a bank never holds three unreleased slots (R32).
-- The framing logic and the FIFO's core side take the ingress reset through a synchronizer of its assertion too, so all their flops see it at one edge, and the FIFO shows no element while its core side is in reset (R33).
-- The BIST abort takes `trst_n` through a synchronizer of its assertion too, so a fall of `trst_n` always stops the engines (R34).
-- `make flat-timing` fails on any negative flat slack (R35), and CI runs bench, mutants and coverage on the delivered RTL (R36).
+`rtl/` holds release 1.3. The testbench is the 1.0 file `tb/pucch_tb.sv` with the patches of 1.1, 1.2 and 1.3 (`eco/bench.patch`, `eco/bench_1_2.patch`, `eco/bench_1_3.patch`), which make applies to a copy in `build/eco/src` that the top's sign-off configurations read. The new phase `start_step` (run `reset_core`) has every head start slot 0 together, then starts head 3's first element of slots 1 to 11 at 4 to 14 `clk` cycles after the first of heads 0 to 2, across the cycle in which the sequencer's count of the slot reaches it. It checks head mask 0xF on every slot and all 30 reports. On the 1.2 RTL it fails:
 
-`rtl/` holds release 1.2: release 1.1's RTL patch is folded in and the mends are made on top. The testbench is the 1.0 file `tb/pucch_tb.sv` with release 1.1's `eco/bench.patch` and 1.2's `eco/bench_1_2.patch`, which make applies to a copy in `build/eco/src` that the top's sign-off configurations read. The new phases `late_join` (run `reset_core`) and `start_room` (run `outage`) fail on the 1.1 RTL and pass on 1.2, where all 12 runs pass. The phase `idle_reset` (run `reset_ing`) resets the ingress of an idle head whose FIFO shows a stale element flagged first, and fails on the 1.1 RTL and without the FIFO's mask. The phase `error_count` (run `malformed`) holds `ERR_CFG` at 0xFFFF after 65,537 rejected packets, which catches a mutant of its limit that no other run reached. The partition's configuration keeps the 1.0 testbench with the 1.2 RTL of both levels. The structural check `make reset-data` lists every flop of a clock domain that takes an at-once copy of a reset as data without being cleared by it: 17 registers of the framing logic and 3 of the BIST link on the 1.1 RTL, none on 1.2.
+```
+BENCH FAIL reset_core/start_step at 115365000 ps: slot 6 ended with head mask 0x7, 0xf expected: head 3 started it 9 cycles after the first of heads 0 to 2
+```
 
-Both levels and the derivative are laid out afresh from `rtl/`. Two flow changes came with the layout. The ECO and finish stages read the extraction before the SDC, as sign-off does, and the ECO sizes setup to a 20 ps margin (run d02). A new last stage, `flow/trim.tcl`, takes the last setup misses on the routed database by faster flavours of the same cells, which move no wire. It swapped 14 buffers on two of the partition's input ports in r08.
+On 1.3 all 12 runs pass. The partition's configuration keeps the 1.0 testbench with the 1.3 RTL.
 
-### Sign-off of release 1.2 (run r08)
+Both levels and the derivative are laid out afresh from `rtl/`. One flow change came with the layout: the trim stage after fill (`flow/trim.tcl`) now also takes slew misses, by a faster flavour of the missing net's driver, which moves no wire (commit a5bfd67).
 
-Run r08 built release 1.2 in one checkout: a clone of commit a6bc7c7 in an empty folder under /work, with `build/` linked to an empty folder, by `make -j 3 THREADS=8 signoff release-square`. It is not a clean one-make release run. Make was stopped twice and took two flow commits, keeping every stage whose inputs had not changed:
+### Sign-off of release 1.3 (run r09)
 
-- bce8c2f, the ECO's margin, after the partition's route;
-- f894cf4, the trim stage, after the partition's first sign-off missed setup by 1.3 ps.
+Run r09 built release 1.3 in one checkout: a clone of commit 9717dae in an empty folder under /work, with `build/` linked to an empty folder, by `make -j 3 THREADS=8 SIGNOFF_HEAD_JOBS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release signoff release-square`. It is not a clean one-make release run. The partition's first sign-off failed two checks:
 
-The sign-off command refuses `--release` together with `--record`. So r08's build was signed off twice:
+- `electrical`: the enable of one clock gate in the partition, `u_corr_buf.u_head_gate.u_icg/SE`, had a slew of 324.6 ps at SS against 320 ps. The ECO's route of 94 shift hold buffers had lengthened that `scan_en` branch, and no stage after the ECO judged slew.
+- `record`: the mend removes framing registers, so 19,594 endpoints are excepted against 1.2's recorded 19,614. The command allows that count no change.
 
-- first with `--record`, and the records were committed as 19b195d;
-- then with `--release`, on the same build at 19b195d.
+Make was stopped during the tops' sign-off, and the checkout took a5bfd67, the trim stage's slew repair. Make's content stamps kept every stage but the partition's finish and trim. The trim swapped one buffer of that branch from LVT to SLVT, and both tops' ECOs ran again on the partition's new views with nothing to change. The partition was then signed off with `--record`, and its records were committed as 5a688f8. Last, the release bars were applied to the same build at 5a688f8. The tops keep the records of 1.2, and their 1.3 figures lie within the command's 2% of them. Run record `runs/r09_release.rst`.
 
-Run record `runs/r08_release.rst`.
-
-Release 1.2 is r08's build: its layout comes from commit f894cf4, and its sign-off with the release bars ran at 19b195d, whose flow equals f894cf4's. The results of the release sign-off:
+Release 1.3 is r09's build: its layout comes from commit a5bfd67, and its release sign-off ran at 5a688f8, whose design and flow equal a5bfd67's. The results of the release sign-off:
 
 - **SIGNOFF PASS pucch_head**, 29 checks, `lock` and `record` among them;
-- **SIGNOFF PASS pucch_top**, 30 checks, `levels` and `record` among them;
-- **SIGNOFF PASS pucch_top_square**, 30 checks, `levels` and `record` among them.
+- **SIGNOFF PASS pucch_top**, 30 checks, `lock`, `levels` and `record` among them;
+- **SIGNOFF FAIL pucch_top_square** on `record` alone (29 checks passed): its setup slack of +10.6 ps lies 32.4 ps from 1.2's recorded +43.0 ps, beyond the command's 20 ps. Its record run on the same build is described in the run record, and `signoff/pending` is empty, since the release bars allow nothing open.
 
-Every figure of the release sign-off equals that of the record run on the same build. CI passed at 19b195d (run c22).
+CI passed at 9717dae (run c23, 14 min).
 
-| figure (sign-off, r08) | specification | partition | strip top | derivative |
+| figure (sign-off, r09) | specification | partition | strip top | derivative |
 |---|---|---|---|---|
-| setup, func SS | 0 ps | +3.6 ps (`cfg_data[13]` input budget) | +14.1 ps (`rpt_ready` to `rpt_data[9]_reg`) | +43.0 ps (`rpt_ready` to `rpt_data[17]_reg`) |
-| hold, func and shift FF | 0 ps | +5.4 ps func, +4.1 ps shift (a chain hop into a search lane) | +1.2 ps (`u_detect.read_kind[0]_reg` to a sum buffer SRAM) | +2.6 ps (`scan_in[8]` to `u_nrg_sum.partial_carry[44]_reg`) |
-| power, workload at TT (estimate) | | 28.28 mW | 129.57 mW | 128.78 mW |
-| static drop, sign-off | partition 0.6%, top 1.8% | 0.212% (1.48 mV) | 1.028% (7.20 mV) | 0.955% (6.69 mV) |
-| static drop, four placements (own check) | 2.4% at the workload, 3% at 1.25 times | | worst `u_head3` VDD 1.508%, 1.885% at 1.25 times | worst `u_head0` VDD 1.238%, 1.548% at 1.25 times |
-| mutants caught, all and control | 85% and 70% | 96.7% and 85.0% | 86.7% and 90.0% | 86.7% and 90.0% |
+| setup, func SS | 0 ps | +7.6 ps (`cfg_data[16]` input budget) | +5.6 ps (`rpt_ready` to `u_rpt_tx.rpt_skid_valid_reg`) | +10.6 ps (`rpt_ready` to `rpt_data[50]_reg`) |
+| hold, func and shift FF | 0 ps | +6.5 ps (`u_corr_buf.g_macro[1].u_sram.wdata[48]_reg` to its SRAM) | +2.0 ps (`north_offset[6]_reg` to `north_offset[22]_reg`) | +4.9 ps (`north_energy[57]_reg` to `north_energy[125]_reg`) |
+| slew at SS | at most 320 ps | 314.4 ps | pass | pass |
+| power, workload at TT (estimate) | | 28.11 mW | 128.91 mW | 128.12 mW |
+| static drop, sign-off | partition 0.6%, top 1.8% | 0.212% (1.48 mV) | 1.022% (7.16 mV) | 0.950% (6.65 mV) |
+| static drop, four placements (own check) | 2.4% at the workload, 3% at 1.25 times | | worst `u_head3` VDD 1.429%, 1.786% at 1.25 times | worst `u_head0` VDD 1.230%, 1.538% at 1.25 times |
+| mutants caught, all and control | 85% and 70% | 96.7% and 85.0% | 86.7% and 85.0% | 86.7% and 85.0% |
 | line and branch coverage | 90% | 100% and 100% | 99.80% and 99.66% | 99.80% and 99.66% |
 | `slot_cycles` | at most 71,400 | 62,312 | 62,312 | 62,312 |
-| cells after synthesis (`LANES` = 5) | | 43,213 | 18,421 | 18,421 |
+| cells after synthesis (`LANES` = 5) | | 43,385 | 18,421 | 18,421 |
 | routing markers, DRC | none | 0, 0 | 0, 0 | 0, 0 |
 
-The project's checks on r08's build all passed (`make own-checks`, `make square-checks`):
+The project's checks on r09's build all passed (`make own-checks` and `make square-checks`, run by make):
 
 - floorplan against the plan at both levels and for the derivative;
-- flat timing with four partition copies, strip and derivative: func SS setup +68.5 ps and +100.5 ps at the top's paths, func FF hold +13.6 ps and +12.5 ps, shift FF hold +13.0 ps and +12.9 ps;
+- flat timing with four partition copies, strip and derivative: func SS setup +42.0 ps and +48.2 ps at the top's paths, func FF hold +13.6 ps and +12.9 ps, shift FF hold +12.7 ps and +12.9 ps;
 - the IR maps of the four placements of both tops, with the frame test;
 - scan shift of the partition's 8 chains and of all 20 outputs of both tops, where the cut chain fails as it must;
 - four-state simulation of the RTL and of the routed netlists;
@@ -69,52 +65,75 @@ The project's checks on r08's build all passed (`make own-checks`, `make square-
 - both tops' streams, with one top cell and each cell defined once;
 - all 14 view checks of the strip and all 14 of the derivative.
 
-Worst paths of r08's sign-off (from the reports of the record runs; the release runs are on the same build):
+Worst paths of r09's release sign-off:
 
 ```
-partition setup func  SS +0.0036 ns  cfg_data[13] -> cfg_data_q[13]_reg
-partition hold  shift FF +0.0041 ns  u_corr_buf.tail_data[69]_reg -> u_search.g_lane[2].u_lane.behind[1][10]_reg
-strip     setup func  SS +0.0141 ns  rpt_ready -> rpt_data[9]_reg
-strip     hold  func  FF +0.0012 ns  u_detect.read_kind[0]_reg -> u_sum_buf.u_sram0.u_mem
-square    setup func  SS +0.0430 ns  rpt_ready -> rpt_data[17]_reg
-square    hold  func  FF +0.0026 ns  scan_in[8] -> u_nrg_sum.partial_carry[44]_reg
+partition setup func  SS +0.0076 ns  cfg_data[16] -> cfg_data_q[16]_reg
+partition hold  func  FF +0.0065 ns  u_corr_buf.g_macro[1].u_sram.wdata[48]_reg -> u_corr_buf.g_macro[1].u_sram.u_mem
+strip     setup func  SS +0.0056 ns  rpt_ready -> u_rpt_tx.rpt_skid_valid_reg
+strip     hold  func  FF +0.0020 ns  north_offset[6]_reg -> north_offset[22]_reg
+square    setup func  SS +0.0106 ns  rpt_ready -> rpt_data[50]_reg
+square    hold  func  FF +0.0049 ns  north_energy[57]_reg -> north_energy[125]_reg
 ```
 
 ![routed partition](doc/img/pucch_head_routed.png)
 
-The routed partition of run r08: the four SRAMs in two stacks against the west and east edges, pins facing the lanes, the ingress pins in the middle of the north edge and the interface pins on the south edge. The routed pictures of the partition, the strip and the derivative are converted by the rules of `make picture` and `make square-picture` from r08's final databases; those of earlier runs are in the history at commit 655aecd. The ECO's pictures come from run e06, and the IR maps in `doc/img/ir/` and `doc/img/ir_square/` from runs r04 and q02.
+The routed partition of run r09: the four SRAMs in two stacks against the west and east edges, pins facing the lanes, the ingress pins in the middle of the north edge and the interface pins on the south edge. The routed pictures of the partition, the strip and the derivative are converted by the rules of `make picture` and `make square-picture` from r09's final databases; those of earlier runs are in the history at commits 655aecd and b528bbf. The ECO's pictures come from run e06, and the IR maps in `doc/img/ir/` and `doc/img/ir_square/` from runs r04 and q02.
 
-### Closed in 1.2
+### Closed in 1.3
 
-- Cases 1 and 2 of the slot numbering and slot start fail on the 1.1 RTL and pass on 1.2 as bench phases. The reset crossings of cases 3 and 4 are shown by `make reset-data`, which fails on 1.1 and passes on 1.2, and by `crossings` with the narrowed entries at both levels (r08).
-- `make flat-timing` fails on any negative flat slack (run k01), and CI runs bench, mutants and coverage on the delivered configurations (c18 to c22).
-- Both levels and the derivative laid out from the 1.2 RTL and signed off with the release bars on r08's build, with every project check and all view checks passed.
+- The slot start in the cycle after the count steps joins the open slot. The new phase `start_step` fails on the 1.2 RTL and passes on 1.3, where all 12 runs pass (CI c23 and r09).
+- Both levels and the derivative laid out from the 1.3 RTL and signed off with the release bars on r09's build, the partition and the strip top with SIGNOFF PASS, every project check and all 28 view checks passed.
+- The trim stage takes the last slew misses after the ECO's route (a5bfd67).
 
-### Open in 1.2
+### Open in 1.3
 
-- r08 is not one make from a clean checkout of the release commit (see above). A clean release run of the final commit has not been made.
-- The strip top's hold margin is 1.2 ps at FF, into the sum buffer's SRAM. The derivative's is 2.6 ps.
-- The project's flat timing check reads hold +13.6 ps (strip) and +12.5 ps (derivative) at FF on the tops' own paths, against sign-off's +1.2 ps and +2.6 ps. The difference was not traced.
-- The flow's FF timing of the partition's clock tree reads about 13% slower than sign-off's on the same extraction, so hold repair at the partition's input ports adds buffers that sign-off's timing does not need. The ports' setup margin is 3.6 ps after the trim stage. The cause was not found (run d02).
-- The partition's configuration keeps the 1.0 testbench, so its runs, mutants and coverage do not include the new phases. In r08 its mutants caught 29 of 30 and 17 of 20. Control survivor 92 lies in a 1.2 mend: it takes out the FIFO's new valid mask, and the top's phase `idle_reset` was seen to fail without that mask. Survivor 98 changes a constant in the `slot_owned` term of `head_frame`, code of 1.0 that decides whether a release kills a slot in reception. No run yet shows whether a bench phase catches it. The top's configuration holds the partition's RTL too and runs the new phases, but its draw did not include these two mutants. Survivors 18 and 101 are older.
-- CI run c22 took 35 min at low priority beside the release sign-off of both tops, against the 20-minute aim; c18 to c21 took 15 to 16 min on a quieter machine.
-- The 12 bench runs took 37 s in the partition's sign-off and 43 s and 41 s in the tops', against the 40 s that the sign-off command asks for.
-- The top's mutants: 26 of 30 and 18 of 20 caught in r08. Survivor 6 changes only the test-mode bypass of `u_head0`'s new ingress reset synchronizer, whose output no bench run observes in test mode (`reset_ing` raises `test_mode` and checks only the ready signals). Survivors 2, 19 and 24 are the ones traced in run c01 (a bit of the correlator's exponent accumulator, the reset of a pointer synchronizer's first stage, one configuration word's clock gate), and 102 and 104 the ones argued in run m01.
+- r09 is not one make from a clean checkout of the release commit (see above). A clean release run of 5a688f8 has not been made. The partition's records had to come from a run of their own, since the command refuses `--record` with `--release`, and a clean run at 5a688f8 would take about three hours more.
+- The strip top's records in `runs/signoff.csv` are those of 1.2 (run r08). Its 1.3 figures lie within the 2% that `record` allows, and `record` passed. The derivative's 1.3 setup slack does not (see above).
+- The strip top's hold margin is 2.0 ps at FF, between two registers of the north bus. Its setup margin is 5.6 ps, at `rpt_ready`.
+- The project's flat timing check reads hold +13.6 ps (strip) and +12.9 ps (derivative) at FF on the tops' own paths, against sign-off's +2.0 ps and +4.9 ps. The difference was not traced.
+- The flow's FF timing of the partition's clock tree reads about 13% slower than sign-off's on the same extraction, so hold repair at the partition's input ports adds buffers that sign-off's timing does not need. The cause was not found (run d02).
+- The partition's configuration keeps the 1.0 testbench, so its runs, mutants and coverage do not include the phases of 1.2 and 1.3. In r09 its mutants caught 29 of 30 and 17 of 20, with survivors 18, 92, 98 and 101 as in r08. Control survivor 92 lies in a 1.2 mend: it takes out the FIFO's valid mask, and the top's phase `idle_reset` was seen to fail without that mask. Survivor 98 changes a constant in the `slot_owned` term of `head_frame`, code of 1.0 that decides whether a release kills a slot in reception. No run yet shows whether a bench phase catches it. The top's configuration holds the partition's RTL too and runs the new phases, but its draw did not include these two mutants. Survivors 18 and 101 are older.
+- The top's mutants: 26 of 30 and 17 of 20 caught (CI c23 and both tops in r09). Control survivor 90 is new to this draw: it holds one bit of the condition that writes a head's newer slot entry in the sequencer (`held_slot_next`). Run e03 argued the same mutant of the 1.1 RTL unable to change an output, and a k-induction proof in a scratch folder passed then. It was not run again on 1.3, and no bench phase catches it. Survivor 6 changes only the test-mode bypass of `u_head0`'s ingress reset synchronizer, whose output no bench run observes in test mode. Survivors 2, 19 and 24 are the ones traced in run c01, and 102 and 104 the ones argued in run m01.
+- The 12 bench runs took 49 s in the partition's sign-off, 56 s in the strip's and 50 s in the derivative's, against the 40 s that the sign-off command asks for. `reset_core` with its new phase takes about 3 s more than in 1.2.
 - `make reset-data` treats the partitions as black boxes at the top, so a path from an at-once reset copy inside a partition out to the top's flops is not checked. No partition output is driven combinationally from one in the current RTL.
 
-Releases 1.0 and 1.1 build at commit 655aecd: there, `make -j 3 signoff` builds 1.1 (the top as an ECO of its 1.0 layout) and `make -j 3 signoff-1.0` builds 1.0. The ECO's scripts, RTL patch and make file (`eco/`) and its sign-off configuration (`signoff/pucch_top_eco.toml`) stay in the tree, outside the build and CI. Both tops are streamed by `eco/gds_eco.py`, which writes each cell once, and checked by `eco/check_gds_cells.py`.
+## Release 1.2
+
+Release 1.2 mended four faults of release 1.1 and two checks that were weaker than the specification (design review R31 to R36):
+
+- A head that rejoins after a core reset, or after an outage of seven slots, takes the open slot's number instead of opening one of its own (R31).
+- A head judges the room of a bank for the number that its slot start takes in the same cycle, so a bank never holds three unreleased slots (R32).
+- The framing logic and the FIFO's core side take the ingress reset through a synchronizer of its assertion too, so all their flops see it at one edge, and the FIFO shows no element while its core side is in reset (R33).
+- The BIST abort takes `trst_n` through a synchronizer of its assertion too, so a fall of `trst_n` always stops the engines (R34).
+- `make flat-timing` fails on any negative flat slack (R35), and CI runs bench, mutants and coverage on the delivered RTL (R36).
+
+The bench phases `late_join` (run `reset_core`) and `start_room` (run `outage`) fail on the 1.1 RTL, `idle_reset` (run `reset_ing`) fails on the 1.1 RTL and without the FIFO's mask, and `error_count` (run `malformed`) catches a mutant of the `ERR_CFG` limit. `make reset-data` lists 17 registers of the framing logic and 3 of the BIST link on the 1.1 RTL and none on 1.2. Two flow changes came with the 1.2 layout: the ECO and finish stages read the extraction before the SDC, and the ECO sizes setup to a 20 ps margin (run d02), and the trim stage takes the last setup misses (f894cf4).
+
+Release 1.2 is the build of run r08, whose layout comes from commit f894cf4 and whose sign-off with the release bars ran at 19b195d, after a record run on the same build (run record `runs/r08_release.rst`). It was not one make from a clean checkout either. **SIGNOFF PASS** for `pucch_head` (29 checks), `pucch_top` (30) and `pucch_top_square` (30), every project check and all 28 view checks passed, and CI passed at 19b195d (c22).
+
+| figure (sign-off, r08) | partition | strip top | derivative |
+|---|---|---|---|
+| setup, func SS | +3.6 ps (`cfg_data[13]` input budget) | +14.1 ps (`rpt_ready` to `rpt_data[9]_reg`) | +43.0 ps (`rpt_ready` to `rpt_data[17]_reg`) |
+| hold, func and shift FF | +5.4 ps func, +4.1 ps shift | +1.2 ps (`u_detect.read_kind[0]_reg` to a sum buffer SRAM) | +2.6 ps (`scan_in[8]` to `u_nrg_sum.partial_carry[44]_reg`) |
+| power, workload at TT (estimate) | 28.28 mW | 129.57 mW | 128.78 mW |
+| static drop, sign-off | 0.212% (1.48 mV) | 1.028% (7.20 mV) | 0.955% (6.69 mV) |
+| static drop, four placements (own check) | | worst `u_head3` VDD 1.508%, 1.885% at 1.25 times | worst `u_head0` VDD 1.238%, 1.548% at 1.25 times |
+| mutants caught, all and control | 29 of 30, 17 of 20 | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+
+Releases 1.0 and 1.1 build at commit 655aecd: there, `make -j 3 signoff` builds 1.1 (the top as an ECO of its 1.0 layout) and `make -j 3 signoff-1.0` builds 1.0. Release 1.2 builds at commit 19b195d with `make -j 3 signoff release-square`. The ECO's scripts, RTL patch and make file (`eco/`) and its sign-off configuration (`signoff/pucch_top_eco.toml`) stay in the tree, outside the build and CI. Both tops are streamed by `eco/gds_eco.py`, which writes each cell once, and checked by `eco/check_gds_cells.py`.
 
 ## Near-square derivative
 
-With release 1.2 the derivative takes the 1.2 RTL. Run r08 laid it out afresh and signed it off with the strip's two levels (Release 1.2 above gives its figures). The rest of this section describes the derivative with the function of 1.1, which run r07 released at commit 655aecd.
+With release 1.3 the derivative takes the 1.3 RTL. Run r09 laid it out afresh with the strip's two levels (Release 1.3 above gives its figures and its sign-off). The rest of this section describes the derivative with the function of 1.1, which run r07 released at commit 655aecd.
 
 The same detector with the function of release 1.1 in a near-square outline, `pucch_top_square`, for a chip floorplan with no room for the strip: two rows of two partitions, the north row R0 and the south row MX, with the top's logic and its three SRAMs in the band between them. The partition is the released one, byte for byte. The top is laid out afresh from the synthesis of 1.1's patched RTL (`square/`, plan section "Near-square derivative", review rows R25 to R30) and has its own sign-off configuration, `signoff/pucch_top_square.toml`, with its own locked limits and bump map and the bench, mutants and coverage of the 1.1 top.
 
 ![routed derivative](doc/img/pucch_top_square_routed.png)
 
-The routed derivative of run r08 (release 1.2; q02's picture of the 1.1 build is in the history at 655aecd): `u_head0` and `u_head1` in the north row, `u_head2` and `u_head3` mirrored in the south row, the band with the sum buffer's two SRAMs facing each other in its middle and the report queue's SRAM near the stream pins at the east end, JTAG and scan at the west end, the ingress pins on the north and south edges and `clk` in the channel between the north partitions.
+The routed derivative of run r09 (release 1.3; q02's picture of the 1.1 build is in the history at 655aecd): `u_head0` and `u_head1` in the north row, `u_head2` and `u_head3` mirrored in the south row, the band with the sum buffer's two SRAMs facing each other in its middle and the report queue's SRAM near the stream pins at the east end, JTAG and scan at the west end, the ingress pins on the north and south edges and `clk` in the channel between the north partitions.
 
-Run r07 built it from a clean checkout of commit 655aecd with one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release release-square` in 2 h 54 min: **SIGNOFF PASS pucch_top_square** (30 checks) and **SIGNOFF PASS pucch_head** (29 checks), both with the release bars and `lock`, every project check passed, and so did all 14 checks of its views (run record `runs/r07_square_release.rst`). The partition built there from RTL is release 1.0's, byte for byte, and every sign-off figure equals that of run q02, which built the derivative first and recorded its figures in `runs/signoff.csv`. The derivative with the 1.1 function is released at 655aecd. At later commits `make release-square` builds it from the 1.2 RTL (run r08).
+Run r07 built it from a clean checkout of commit 655aecd with one `make -j 3 THREADS=8 SIGNOFF_TOP_JOBS=10 SIGNOFF_FLAGS=--release release-square` in 2 h 54 min: **SIGNOFF PASS pucch_top_square** (30 checks) and **SIGNOFF PASS pucch_head** (29 checks), both with the release bars and `lock`, every project check passed, and so did all 14 checks of its views (run record `runs/r07_square_release.rst`). The partition built there from RTL is release 1.0's, byte for byte, and every sign-off figure equals that of run q02, which built the derivative first and recorded its figures in `runs/signoff.csv`. The derivative with the 1.1 function is released at 655aecd. At later commits `make release-square` builds it from the RTL in `rtl/` (runs r08 and r09).
 
 | target | specification | measured (r07, equal to q02) |
 |---|---|---|
@@ -159,7 +178,7 @@ hold  shift FF +0.0037 ns  sum_wr_data[9]_reg -> u_sum_buf.u_sram1.u_mem
 
 ### Open for the derivative
 
-- The derivative with the 1.2 RTL is signed off on r08's build, which was not one make from a clean checkout (Release 1.2, Open).
+- The derivative with the 1.3 RTL failed the release bars on `record` alone in r09, against 1.2's records (Release 1.3, Sign-off).
 - The hold margin into the sum buffer's SRAM at FF is 3.7 ps, as thin as the strip's 4.1 ps.
 
 ## Release 1.1
@@ -322,7 +341,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 |---|---|
 | `make ci` | the test command (`.ci/run` calls it): bench, mutants and coverage on both levels, the lock and design checks of the derivative's configuration, the partition through placement with its floorplan and constraint checks, `signoff --early` on both levels, and `make reset-data` |
 | `make place-head`, `make place-top` | each level through placement into `build/` |
-| `make route-head`, `make route-top` | each level through clock tree, routing, the ECO of the last violations, fill, the trim of the last setup misses by faster cell flavours, and GDS, with its views and picture |
+| `make route-head`, `make route-top` | each level through clock tree, routing, the ECO of the last violations, fill, the trim of the last slew and setup misses by faster cell flavours, and GDS, with its views and picture |
 | `make views` | the hand-off views of both levels in `build/views`, each read back and checked (`make check-views`) |
 | `make own-checks` | the project's checks on the routed databases: floorplan, flat timing, IR maps, scan shift, four-state simulation, memory BIST and the reset copies taken as data |
 | `make reset-data` | the structural check of both levels' RTL for flops that take an at-once copy of a reset as data (`checks/reset_data.py`, logs in `build/checks`) |
@@ -345,7 +364,7 @@ Tools: the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `r
 | `square/` | the near-square derivative: floorplan, placement, tree and global route scripts, its plan check, bump generator and map, and its make file |
 | `flow/` | synthesis, scan, floorplan, power grid, placement, clock tree, routing, fill, stream and the project's physical checks |
 | `checks/` | scan shift, four-state and memory BIST simulations, and the check of reset copies taken as data |
-| `eco/` | the bench patches of releases 1.1 and 1.2, the stream that writes each cell once, and release 1.1's ECO of the top (scripts, RTL patch, make file), which builds at commit 655aecd |
+| `eco/` | the bench patches of releases 1.1, 1.2 and 1.3, the stream that writes each cell once, and release 1.1's ECO of the top (scripts, RTL patch, make file), which builds at commit 655aecd |
 | `signoff/` | sign-off configuration, the specification's limits and the list of open items (`pending`) |
 | `doc/` | the plan (specification, floorplan and clocking), the interface, the design review and the integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote from the last passing run of each level |
