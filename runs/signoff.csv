@@ -44,17 +44,17 @@ pucch_top_eco,synth_cells,18431
 pucch_top_eco,timed_endpoints,17934
 pucch_top_eco,wire_length_um,232679
 pucch_top_square,bench_slot_cycles,62312
-pucch_top_square,cell_area_um2,2948.46
+pucch_top_square,cell_area_um2,2946.05
 pucch_top_square,core_area_um2,92654.7
 pucch_top_square,die_area_um2,92826
 pucch_top_square,die_aspect,0.969556
 pucch_top_square,excepted_endpoints,7620
 pucch_top_square,exceptions,18
-pucch_top_square,hold_slack_ns,0.002646
+pucch_top_square,hold_slack_ns,0.00493
 pucch_top_square,max_delays_ns,33.0345
 pucch_top_square,period_ns,1
-pucch_top_square,power_mw,128.781
-pucch_top_square,setup_slack_ns,0.042955
+pucch_top_square,power_mw,128.123
+pucch_top_square,setup_slack_ns,0.010574
 pucch_top_square,synth_cells,18421
 pucch_top_square,timed_endpoints,17942
-pucch_top_square,wire_length_um,141140
+pucch_top_square,wire_length_um,141555

@@ -29,7 +29,7 @@ Run r09 built release 1.3 in one checkout: a clone of commit 9717dae in an empty
 - `electrical`: the enable of one clock gate in the partition, `u_corr_buf.u_head_gate.u_icg/SE`, had a slew of 324.6 ps at SS against 320 ps. The ECO's route of 94 shift hold buffers had lengthened that `scan_en` branch, and no stage after the ECO judged slew.
 - `record`: the mend removes framing registers, so 19,594 endpoints are excepted against 1.2's recorded 19,614. The command allows that count no change.
 
-Make was stopped during the tops' sign-off, and the checkout took a5bfd67, the trim stage's slew repair. Make's content stamps kept every stage but the partition's finish and trim. The trim swapped one buffer of that branch from LVT to SLVT, and both tops' ECOs ran again on the partition's new views with nothing to change. The partition was then signed off with `--record`, and its records were committed as 5a688f8. Last, the release bars were applied to the same build at 5a688f8. The tops keep the records of 1.2, and their 1.3 figures lie within the command's 2% of them. Run record `runs/r09_release.rst`.
+Make was stopped during the tops' sign-off, and the checkout took a5bfd67, the trim stage's slew repair. Make's content stamps kept every stage but the partition's finish and trim. The trim swapped one buffer of that branch from LVT to SLVT, and both tops' ECOs ran again on the partition's new views with nothing to change. The partition was then signed off with `--record`, and its records were committed as 5a688f8. Last, the release bars were applied to the same build at 5a688f8. The tops kept the records of 1.2. The strip's 1.3 figures lie within the command's 2% of them, and the derivative's setup slack does not. Run record `runs/r09_release.rst`.
 
 Release 1.3 is r09's build: its layout comes from commit a5bfd67, and its release sign-off ran at 5a688f8, whose design and flow equal a5bfd67's. The results of the release sign-off:
 
