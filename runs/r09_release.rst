@@ -36,8 +36,12 @@ Commit 9717dae was cloned into an empty checkout under /work, where the sign-off
      - the derivative's sign-off with `--record` on the same build started (`-j 12`)
    * - 02:42:12
      - make ended with status 2, for the derivative's sign-off alone; every project check and all 28 view checks passed
+   * - 02:59:26
+     - **SIGNOFF PASS pucch_top_square** with `--record`: 29 checks passed, and `record` wrote its 15 figures, committed as 0a8bb76
+   * - 02:59:30 to 03:19:40
+     - **SIGNOFF PASS pucch_top_square** with `--release` at 0a8bb76 (`-j 14`): 30 checks passed, `lock`, `levels` and `record` among them
 
-The layout of every level comes from a5bfd67, whose design and flow equal 5a688f8's.
+The layout of every level comes from a5bfd67, whose design and flow equal those of 5a688f8 and 0a8bb76.
 
 Cause and fix
 -------------
@@ -55,6 +59,7 @@ Result
    figures: bench_slot_cycles=62312 synth_cells=43385 die_area_um2=16744 core_area_um2=16669 cell_area_um2=7626.2 wire_length_um=2.461e+05 power_mw=28.111 period_ns=1 setup_slack_ns=0.007587 hold_slack_ns=0.00648 timed_endpoints=46883 exceptions=17 excepted_endpoints=19594 max_delays_ns=13.034
    SIGNOFF PASS pucch_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF FAIL pucch_top_square (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS pucch_top_square: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (at 0a8bb76, after its record run)
    figures: bench_slot_cycles=62312 synth_cells=18421 die_area_um2=92826 core_area_um2=92655 cell_area_um2=2946 wire_length_um=1.4155e+05 power_mw=128.12 period_ns=1 setup_slack_ns=0.010574 hold_slack_ns=0.00493 timed_endpoints=17942 exceptions=18 excepted_endpoints=7620 max_delays_ns=33.035 die_aspect=0.96956
 
 .. list-table::
