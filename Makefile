@@ -204,13 +204,14 @@ $(TOP)/pucch_top.lef: $(TOP)/final.odb flow/abstract.tcl
 	$(TOP_ENV) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(@D)/logs/abstract.log
 
 # BENCH SOURCES
-# The top's bench is the 1.0 testbench with the patches of later releases. They
-# are applied to a copy of the sources in build/eco/src whenever a source or a
+# The top's bench is the 1.0 testbench with the patches of later releases and
+# of the phase search_cut, which tests a core reset inside a search. They are
+# applied to a copy of the sources in build/eco/src whenever a source or a
 # patch changes in content, and the top's sign-off configurations read the copy.
 BENCH_TREE    := build/eco
 BENCH_SRC     := $(BENCH_TREE)/src
 BENCH_SOURCES := $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*')
-BENCH_PATCHES := eco/bench.patch eco/bench_1_2.patch eco/bench_1_3.patch
+BENCH_PATCHES := eco/bench.patch eco/bench_1_2.patch eco/bench_1_3.patch eco/bench_search_cut.patch
 .PHONY: bench-src
 bench-src: $(BENCH_TREE)/src.ok
 $(BENCH_TREE)/src.sha: $(BENCH_SOURCES) $(BENCH_PATCHES) FORCE
