@@ -105,3 +105,4 @@ c23,9717dae,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 14 
 r09,a5bfd67,pucch_head,signoff,0.0076,0,0.0065,0,0,7626.2,43385,release 1.3 build in one checkout (make started at 9717dae and restarted at a5bfd67): first sign-off failed electrical (slew 324.6 ps at a clock gate enable on scan_en) and record (excepted_endpoints); after the trim's slew swap SIGNOFF PASS with --record (28 checks) and with --release at 5a688f8 (29 checks); 28.11 mW; drop 0.212%
 r09t,a5bfd67,pucch_top,signoff,0.0056,0,0.0020,0,0,3109.0,18421,release 1.3 strip top on r09's partition: SIGNOFF PASS with --release at 5a688f8 (30 checks with levels; record against 1.2's figures and lock); setup +5.6 ps at rpt_ready; hold +2.0 ps FF on the north bus; 128.91 mW; drop 1.022%; own checks and 14 view checks pass
 r09s,a5bfd67,pucch_top_square,signoff,0.0106,0,0.0049,0,0,2946.0,18421,release 1.3 derivative on r09's partition: SIGNOFF FAIL with --release at 5a688f8 on record alone (setup +10.6 ps against 1.2's +43.0 ps); SIGNOFF PASS with --record (29 checks) and then with --release at 0a8bb76 (30 checks with levels; record and lock); 128.12 mW; drop 0.950%; own checks and 14 view checks pass
+m02,0e654bf,pucch_top,bench,,,,,,,,phase search_cut (reset_core): 12 core resets 20 cycles apart inside a search; bench PASS on 1.3 (93 s at -j 12; reset_core 267 us in 16.4 s); with the reset of running in lane_ctrl taken out the bench fails in reset_core alone after the third reset; scratch sweep: fail windows of about 25 cycles every 226

@@ -12,13 +12,25 @@ The routed top `pucch_top` of run r09 (release 1.3): four copies of `pucch_head`
 
 Release 1.3 mends one fault of release 1.2 (design review R37). A head whose slot start fell in the cycle after the sequencer's count stepped, because another head had just opened that slot, opened the next number instead of joining. It then carried the slot's data under a number one above the host's count, and so did every later slot. The head now decides the number, and whether its start opens it, in the cycle of the start, from that cycle's count, window and flag. Ports, budgets, bumps and outlines are those of 1.2.
 
-`rtl/` holds release 1.3. The testbench is the 1.0 file `tb/pucch_tb.sv` with the patches of 1.1, 1.2 and 1.3 (`eco/bench.patch`, `eco/bench_1_2.patch`, `eco/bench_1_3.patch`), which make applies to a copy in `build/eco/src` that the top's sign-off configurations read. The new phase `start_step` (run `reset_core`) has every head start slot 0 together, then starts head 3's first element of slots 1 to 11 at 4 to 14 `clk` cycles after the first of heads 0 to 2, across the cycle in which the sequencer's count of the slot reaches it. It checks head mask 0xF on every slot and all 30 reports. On the 1.2 RTL it fails:
+`rtl/` holds release 1.3. The testbench is the 1.0 file `tb/pucch_tb.sv` with the patches of 1.1, 1.2 and 1.3 (`eco/bench.patch`, `eco/bench_1_2.patch`, `eco/bench_1_3.patch`) and the patch of the phase `search_cut` (`eco/bench_search_cut.patch`, see below), which make applies to a copy in `build/eco/src` that the top's sign-off configurations read. The new phase `start_step` (run `reset_core`) has every head start slot 0 together, then starts head 3's first element of slots 1 to 11 at 4 to 14 `clk` cycles after the first of heads 0 to 2, across the cycle in which the sequencer's count of the slot reaches it. It checks head mask 0xF on every slot and all 30 reports. On the 1.2 RTL it fails:
 
 ```
 BENCH FAIL reset_core/start_step at 115365000 ps: slot 6 ended with head mask 0x7, 0xf expected: head 3 started it 9 cycles after the first of heads 0 to 2
 ```
 
 On 1.3 all 12 runs pass. The partition's configuration keeps the 1.0 testbench with the 1.3 RTL.
+
+### Core reset inside a search (phase `search_cut`)
+
+One fault passed every test in CI: the reset of `running` taken out of `lane_ctrl` (line 107, the flag of a head's block search). No run reset the core while a search was running. With that fault, a search that a core reset cuts goes on after the reset. In the scratch runs of run m02 its sums reached the top only as writes to the sum buffer for the cut block, and every later search of that block overwrites them before detection reads them. They reach the ports in one way, seen in m02: the next search starts within about 25 cycles of the end of one of the cut search's 224-cycle rounds, so the head hands over that round's pairs as the first pairs of the new search, and the new block's reports are wrong. Reading the sum buffer's RTL shows a second way, not run: a `SLOT_CFG` table word written in the same cycle as one of those sum writes is lost.
+
+The new phase `search_cut` of run `reset_core` asserts `rst_n` 12 times, 300 to 520 cycles after a search start read in STATUS, 20 cycles apart. The resets therefore span more than one round whatever its phase. After each reset, slot 0 of the case `small` is played again at once, and its reports must be the model's. The fault was put into the copy in `build/eco/src` of a scratch checkout, and the sign-off command's bench failed in `reset_core` alone, after the third reset (340 cycles):
+
+```
+BENCH FAIL reset_core/search_cut at 180614500 ps: report 0: expected 10014d3da832c51f, got 10014dfd4f22c746
+```
+
+On the 1.3 RTL all 12 runs pass. The phase adds about 115 µs of simulated time to `reset_core` (now 267 µs, 16.4 s of wall time in m02). The phase relies on a window of at least 20 cycles in each round of at most 240 cycles, as the scratch sweep of m02 found (25 cycles every 226). A schedule with shorter windows or longer rounds would need other steps. The partition's configuration keeps the 1.0 testbench and does not run this phase.
 
 Both levels and the derivative are laid out afresh from `rtl/`. One flow change came with the layout: the trim stage after fill (`flow/trim.tcl`) now also takes slew misses, by a faster flavour of the missing net's driver, which moves no wire (commit a5bfd67).
 
@@ -85,6 +97,7 @@ The routed partition of run r09: the four SRAMs in two stacks against the west a
 - The slot start in the cycle after the count steps joins the open slot. The new phase `start_step` fails on the 1.2 RTL and passes on 1.3, where all 12 runs pass (CI c23 and r09).
 - Both levels and the derivative laid out from the 1.3 RTL and signed off with the release bars on r09's build, all three with SIGNOFF PASS, every project check and all 28 view checks passed.
 - The trim stage takes the last slew misses after the ECO's route (a5bfd67).
+- A core reset that cuts a search is tested: the phase `search_cut` fails when the reset of `running` in `lane_ctrl` is taken out, and passes on 1.3 (run m02).
 
 ### Open in 1.3
 
@@ -95,7 +108,8 @@ The routed partition of run r09: the four SRAMs in two stacks against the west a
 - The flow's FF timing of the partition's clock tree reads about 13% slower than sign-off's on the same extraction, so hold repair at the partition's input ports adds buffers that sign-off's timing does not need. The cause was not found (run d02).
 - The partition's configuration keeps the 1.0 testbench, so its runs, mutants and coverage do not include the phases of 1.2 and 1.3. In r09 its mutants caught 29 of 30 and 17 of 20, with survivors 18, 92, 98 and 101 as in r08. Control survivor 92 lies in a 1.2 mend: it takes out the FIFO's valid mask, and the top's phase `idle_reset` was seen to fail without that mask. Survivor 98 changes a constant in the `slot_owned` term of `head_frame`, code of 1.0 that decides whether a release kills a slot in reception. No run yet shows whether a bench phase catches it. The top's configuration holds the partition's RTL too and runs the new phases, but its draw did not include these two mutants. Survivors 18 and 101 are older.
 - The top's mutants: 26 of 30 and 17 of 20 caught (CI c23 and both tops in r09). Control survivor 90 is new to this draw: it holds one bit of the condition that writes a head's newer slot entry in the sequencer (`held_slot_next`). Run e03 argued the same mutant of the 1.1 RTL unable to change an output, and a k-induction proof in a scratch folder passed then. It was not run again on 1.3, and no bench phase catches it. Survivor 6 changes only the test-mode bypass of `u_head0`'s ingress reset synchronizer, whose output no bench run observes in test mode. Survivors 2, 19 and 24 are the ones traced in run c01, and 102 and 104 the ones argued in run m01.
-- The 12 bench runs took 49 s in the partition's sign-off, 56 s in the strip's and 50 s in the derivative's, against the 40 s that the sign-off command asks for. `reset_core` with its new phase takes about 3 s more than in 1.2.
+- The 12 bench runs took 49 s in the partition's sign-off, 56 s in the strip's and 50 s in the derivative's, against the 40 s that the sign-off command asks for. `reset_core` with its new phase takes about 3 s more than in 1.2. The later phase `search_cut` adds about 115 µs of simulated time to `reset_core`. In run m02 the strip top's 12 runs took 93 s in all at `-j 12`, `reset_core` 16.4 s of them.
+- r09's sign-off of both tops ran the bench, mutants and coverage without the phase `search_cut`, which came after it.
 - `make reset-data` treats the partitions as black boxes at the top, so a path from an at-once reset copy inside a partition out to the top's flops is not checked. No partition output is driven combinationally from one in the current RTL.
 
 ## Release 1.2
