@@ -8,7 +8,7 @@ Scratch runs
 
 The sources of `build/eco/src` were copied twice into a scratch folder under /var/cache, one copy with the fault. Both were built with Verilator 5.046 (`--binary --timing`, `-O0`) beside simple models of the clock-gate cell and the SRAM written for the scratch runs, which are not in the repository. A scratch phase of `reset_core` printed head 0's pair outputs, the top's sum buffer writes and the table writes after the reset. With the fault, the cut search went on after the reset:
 
-- its pairs left head 0 at the end of each round (about every 226 cycles), and the top wrote them into the sum buffer for the cut block, which the next search of that block overwrites before detection reads it;
+- its pairs left head 0 at the end of each round (about every 226 cycles), and the top wrote them into the sum buffer for the cut block. By the RTL, detection reads a block only after a search of it in the same slot, which overwrites them;
 - when the next search started within about 25 cycles of the end of one of its rounds, head 0 handed over that round's pairs after the start, so the new search's pairs were numbered from the wrong place and slot 0's first report was wrong.
 
 A sweep of the reset over 280 to 640 cycles after the search start read in STATUS, in steps of 2 cycles with one reset and one checked slot each, failed for resets at 334 to 358 and 560 to 582 cycles and passed for all others. The same sweep of the fault-free copy was not run at 2-cycle steps. An earlier form of the phase with 12 resets 20 cycles apart passed on the fault-free copy and failed on the faulty one.

@@ -106,3 +106,4 @@ r09,a5bfd67,pucch_head,signoff,0.0076,0,0.0065,0,0,7626.2,43385,release 1.3 buil
 r09t,a5bfd67,pucch_top,signoff,0.0056,0,0.0020,0,0,3109.0,18421,release 1.3 strip top on r09's partition: SIGNOFF PASS with --release at 5a688f8 (30 checks with levels; record against 1.2's figures and lock); setup +5.6 ps at rpt_ready; hold +2.0 ps FF on the north bus; 128.91 mW; drop 1.022%; own checks and 14 view checks pass
 r09s,a5bfd67,pucch_top_square,signoff,0.0106,0,0.0049,0,0,2946.0,18421,release 1.3 derivative on r09's partition: SIGNOFF FAIL with --release at 5a688f8 on record alone (setup +10.6 ps against 1.2's +43.0 ps); SIGNOFF PASS with --record (29 checks) and then with --release at 0a8bb76 (30 checks with levels; record and lock); 128.12 mW; drop 0.950%; own checks and 14 view checks pass
 m02,0e654bf,pucch_top,bench,,,,,,,,phase search_cut (reset_core): 12 core resets 20 cycles apart inside a search; bench PASS on 1.3 (93 s at -j 12; reset_core 267 us in 16.4 s); with the reset of running in lane_ctrl taken out the bench fails in reset_core alone after the third reset; scratch sweep: fail windows of about 25 cycles every 226
+c24,af66059,both,ci,,,,,,,,fresh clone with an empty HOME: .ci/run passes in 19 min with the phase search_cut in the top's bench; top mutants 26 of 30 and 17 of 20 (survivors 2 6 19 24 90 102 104); partition 29 of 30 and 17 of 20 (survivors 18 92 98 101); coverage passes at both levels
