@@ -22,7 +22,7 @@ On 1.3 all 12 runs pass. The partition's configuration keeps the 1.0 testbench w
 
 ### Core reset inside a search (phase `search_cut`)
 
-One fault passed every test in CI: the reset of `running` taken out of `lane_ctrl` (line 107, the flag of a head's block search). No run reset the core while a search was running. With that fault, a search that a core reset cuts goes on after the reset. In the scratch runs of run m02 its sums reached the top only as writes to the sum buffer for the cut block. By the RTL, detection reads a block only after a search of it in the same slot, which overwrites them. They reach the ports in one way, seen in m02: the next search starts within about 25 cycles of the end of one of the cut search's 224-cycle rounds, so the head hands over that round's pairs as the first pairs of the new search, and the new block's reports are wrong. Reading the sum buffer's RTL shows a second way, not run: a `SLOT_CFG` table word written in the same cycle as one of those sum writes is lost.
+One fault passed every test in CI: the reset of `running` taken out of `lane_ctrl` (line 107, the flag of a head's block search). No run reset the core while a search was running. With that fault, a search that a core reset cuts goes on after the reset. In the scratch runs of run m02 its sums reached the top only as writes to the sum buffer for the cut block. By the RTL, detection reads a block only after a search of it in the same slot, which overwrites them. They reach the ports in one way seen in m02: when the next search starts within about 25 cycles of the end of one of the cut search's 224-cycle rounds, so the head hands over that round's pairs as the first pairs of the new search, and the new block's reports are wrong. Reading the sum buffer's RTL shows a second way, not run: a `SLOT_CFG` table word written in the same cycle as one of those sum writes is lost.
 
 The new phase `search_cut` of run `reset_core` asserts `rst_n` 12 times, 300 to 520 cycles after a search start read in STATUS, 20 cycles apart. The resets therefore span more than one round whatever its phase. After each reset, slot 0 of the case `small` is played again at once, and its reports must be the model's. The fault was put into the copy in `build/eco/src` of a scratch checkout, and the sign-off command's bench failed in `reset_core` alone, after the third reset (340 cycles):
 
